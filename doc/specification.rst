@@ -1,0 +1,457 @@
+Olivewood-RTU specification
+===========================
+
+Olivewood-RTU finds the closest hit of up to 256 motion-blurred rays against a
+four-wide bounding volume hierarchy (BVH). Each ray loops through pop, fetch,
+test and push until its stack is empty. The top level (``rtu_top``) keeps the
+rays, their stacks and their hit records in eight SRAMs, issues fetches to the
+L0 cache and dispatches the returned items. ``TILES`` identical hardened tiles
+(``rtu_tile``, 12 by default) do the box and triangle tests. The block is
+built in ASAP7 and runs at 800 MHz.
+
+This document is the reference for the RTL, the reference model and the
+testbench. Ports, registers and the outcome of colliding requests are in the
+interface document (*Olivewood-RTU interface*). Floorplan and clocking are at
+the end of this document.
+
+Numbers
+-------
+
+Every floating-point value is IEEE 754 binary32 (FP32). Inputs that are
+denormal are read as zero of the same sign. The ray time is a 12-bit unsigned
+fraction ``tau``, meaning ``tau / 4096`` of the shutter interval, so keyframe
+0 is at ``tau = 0`` and keyframe 1 is just past ``tau = 4095``.
+
+We use three rounding operations.
+
+``fma(a, b, c)``
+  The exact value ``a * b + c`` rounded to FP32 with round to nearest even,
+  with an unbounded exponent range. A rounded magnitude below 2^-126 becomes
+  a zero of the rounded value's sign, and one of 2^128 or more becomes an
+  infinity. An exact zero sum of two non-zero terms is +0, and ``-0 * x +
+  -0`` is -0, as in IEEE 754. Any NaN operand, ``0 * inf`` or ``inf - inf``
+  gives the quiet NaN 0x7fc00000. Every arithmetic step of the triangle
+  engine is one ``fma``, with the sign of ``a`` or ``c`` optionally inverted.
+
+``down32(x)``, ``up32(x)``
+  Directed rounding of an exact value to FP32 (toward minus and plus
+  infinity). Used for the node engine's per-node terms.
+
+``down16(x)``, ``up16(x)``
+  Directed rounding to a 16-bit significand (1 integer bit and 15 fraction
+  bits) with the FP32 exponent range. The result is an exact FP32 value.
+
+Directed roundings never produce -0 or denormals. An exact zero is +0. A
+magnitude below 2^-126 goes to the neighbour in the rounding direction, so
+``down`` gives +0 for a small positive value and -2^-126 for a small
+negative one, and ``up`` gives +2^-126 and +0. A magnitude beyond the largest
+finite value goes to that value or to infinity, again by direction (``down``
+of a large positive value is the largest finite value, ``up`` of it is
++inf).
+
+Comparisons are numeric, so -0 equals +0 and infinities order as usual.
+
+Data formats
+------------
+
+Bit 0 is the least significant bit. Vectors of three FP32 values store x at
+bits 31:0, y at 63:32 and z at 95:64 of their field.
+
+Ray word (``ray_data``, 512 bits)
+  ================  =========  ==========================================
+  Field             Bits       Meaning
+  ================  =========  ==========================================
+  origin            95:0       ray origin O
+  rcp               191:96     reciprocal direction R, per axis 1/d
+  shear             287:192    shear constants Sx, Sy, Sz
+  tmin              319:288    FP32
+  tmax              351:320    FP32, the initial hit distance limit
+  time              363:352    ``tau``
+  perm              366:364    axis permutation (below)
+  tag               383:368    ray tag, returned with the hit record
+  (zero)            511:384
+  ================  =========  ==========================================
+
+The caller computes ``rcp``, ``shear`` and ``perm`` from the direction d.
+``perm[1:0]`` is ``kz`` (0, 1, 2 for x, y, z), the axis of the largest
+``|d|``. ``kx = (kz + 1) mod 3`` and ``ky = (kx + 1) mod 3``, and they are
+swapped when ``perm[2]`` is 1 (set when ``d[kz]`` is negative, to keep the
+winding). ``Sx = d[kx] / d[kz]``, ``Sy = d[ky] / d[kz]`` and ``Sz = 1 /
+d[kz]``. A direction component of zero gives an infinite ``rcp`` on that
+axis.
+
+Child reference (32 bits), also a stack entry and the ``BVH_ROOT`` value
+  Bits 31:30 are the kind (0 empty, 1 node, 2 triangle, 3 reserved and
+  treated as empty). Bits 29:0 are the line address of a 128-byte item.
+
+Node (1024 bits, one L0 line)
+  ==============  ==========  ===========================================
+  Field           Bits        Meaning
+  ==============  ==========  ===========================================
+  frame origin    95:0        FP32 vector P
+  scale           119:96      signed 8-bit exponents ``e_x``, ``e_y``,
+                              ``e_z``
+  (zero)          127:120
+  children        255:128     four child references, child ``i`` at
+                              ``128 + 32i``
+  boxes           639:256     four boxes of 96 bits, child ``i`` at
+                              ``256 + 96i``
+  (zero)          1023:640
+  ==============  ==========  ===========================================
+
+A box holds 8-bit unsigned plane offsets, in this order from its low end:
+``lo0`` x, y, z, ``hi0`` x, y, z, ``lo1`` x, y, z, ``hi1`` x, y, z. Keyframe
+0 is ``lo0``/``hi0`` and keyframe 1 is ``lo1``/``hi1``. A plane offset ``q``
+on axis ``a`` stands for the world coordinate ``P_a + q * 2^e_a``, so the
+planes of one node lie on a grid of 256 steps. The scale exponents lie in
+-64 to 63.
+
+Triangle (1024 bits)
+  ==============  ==========  ===========================================
+  Field           Bits        Meaning
+  ==============  ==========  ===========================================
+  keyframe 0      287:0       vertices V0, V1, V2 as FP32 vectors, vertex
+                              ``k`` at ``96k``
+  keyframe 1      575:288     the same vertices at keyframe 1
+  primitive id    607:576     returned with a hit
+  (zero)          1023:608
+  ==============  ==========  ===========================================
+
+An item travels as two 512-bit beats: beat 0 holds bits 511:0 and beat 1
+holds bits 1023:512.
+
+Tile sideband (272 bits)
+  The dispatcher builds it from the SRAM words and sends bits 135:0 with
+  beat 0 and bits 271:136 with beat 1.
+
+  ==============  ==========  ===========================================
+  Field           Bits        Source
+  ==============  ==========  ===========================================
+  origin          95:0        ``ray0``
+  dir             191:96      ``ray1`` rcp for a node, ``ray2`` shear for
+                              a triangle
+  tmin            223:192     ``ray1`` or ``ray2``
+  tmax            255:224     ``hit`` (the current closest distance)
+  time            267:256     ``ray0``
+  perm            270:268     ``ray0``
+  (zero)          271
+  ==============  ==========  ===========================================
+
+Hit record (``hit_data``, 256 bits)
+  ==============  ==========  ===========================================
+  Field           Bits        Meaning
+  ==============  ==========  ===========================================
+  t               31:0        distance of the closest hit, or the ray's
+                              tmax if it hit nothing
+  prim            63:32       primitive id, 0xffffffff if no hit
+  u               95:64       barycentric u of the hit, else 0
+  v               127:96      barycentric v of the hit, else 0
+  tag             143:128     the ray tag
+  hit             144         the ray hit a triangle
+  restarted       145         the ray overflowed its stack at least once
+  (zero)          255:146
+  ==============  ==========  ===========================================
+
+Traversal
+---------
+
+A ray starts with the node named by the active ``BVH_ROOT``, which must be
+a node reference. The ray has exactly one item (node or triangle) in flight
+at any time, so its results arrive in traversal order and the final hit
+record depends only on the scene and the ray, never on timing.
+
+Stack mode
+  The stack holds up to eight entries and a depth (0 to 8). A new ray has
+  the root as its only entry. A pop takes the top entry and fetches it.
+  A node result with ``n`` hit children pushes them so that the nearest is
+  on top (the farthest is pushed first). If ``depth + n`` would exceed 8,
+  the ray enters restart mode instead. A triangle result pushes nothing.
+  After a result, a ray with an empty stack is complete.
+
+Restart mode
+  The ray keeps a trail of 72 levels, each a 3-bit count of the finished
+  children of the node on its path at that level, the level ``d`` of its
+  next item and the next item itself. Entering restart mode clears the
+  trail and sets the next item to the root at level 0. When a node at level
+  ``d`` returns ``n`` sorted hit children and ``k = trail[d]``:
+
+  - if ``k < n``, the next item is child ``k`` at level ``d + 1``;
+  - otherwise the node is finished: ``trail[d]`` becomes 0, and at level 0
+    the ray is complete, while at any other level ``trail[d - 1]`` grows by
+    one and the next item is the root at level 0.
+
+  When a triangle at level ``d`` returns, ``trail[d - 1]`` grows by one and
+  the next item is the root at level 0. The trail only advances, so the ray
+  always completes. The child order is the same on every descent because
+  sorting uses entry distances, which do not depend on ``tmax``, and a
+  shrinking ``tmax`` only removes children from the far end. The BVH must
+  be at most 71 levels deep.
+
+Hit update
+  A triangle result with its hit bit set has ``t`` below the ``tmax`` that
+  the tile received, which is the ray's current closest distance. The top
+  writes ``t``, ``prim``, ``u`` and ``v`` to the hit SRAM and sets the
+  ray's hit flag. Because the first of several equal distances wins, the
+  result is the first closest triangle in traversal order.
+
+Completion
+  The top reads the ray's hit word and ``ray0`` word (for the tag), and
+  sends the hit record. The slot is then free.
+
+Node test
+---------
+
+The node engine tests the four children of a node against one ray. For
+each axis ``a`` it first forms the per-node terms from the frame origin,
+the ray origin and the reciprocal ``r = R_a``. The FP32 differences are
+rounded both ways, and each product is rounded outward from the difference
+that bounds it.
+
+::
+
+  d_dn = down32(P_a - O_a)            d_up = up32(P_a - O_a)
+  r finite, sign 0:  b_near = down32(d_dn * r)  b_far = up32(d_up * r)
+  r finite, sign 1:  b_near = down32(d_up * r)  b_far = up32(d_dn * r)
+  r infinite:        b_near = d_dn              b_far = d_up
+  s = |r| * 2^(e_a - 4) with the sign of r, or 2^(e_a - 4) if r is infinite
+
+``s`` is exact: it keeps the 24-bit significand of ``r`` and an exponent
+outside the FP32 range if need be.
+
+Each box plane is interpolated at the ray time to an unsigned fixed-point
+offset with 4 fraction bits, lower planes rounded down and upper planes
+rounded up::
+
+  n = q0 * 4096 + (q1 - q0) * tau                  (exact integer)
+  lo' = floor(n / 256)        hi' = ceil(n / 256)   (0 to 4080)
+
+For each child and axis, with ``lo'`` and ``hi'`` of that axis, the near
+and far planes are ``lo'`` and ``hi'`` when ``r`` is positive or infinite,
+and the other way round when ``r`` is negative. Two plane evaluators form
+
+::
+
+  t_near = down16(near * s + b_near)     t_far = up16(far * s + b_far)
+
+each from the exact product and sum. On an axis with infinite ``r`` these
+are the signed distances of the origin from the two planes, and the ray is
+inside the slab when ``t_near <= 0 <= t_far``. That axis then gives
+``t_near = -inf`` and ``t_far = +inf``, otherwise ``+inf`` and ``-inf``.
+A ray that lies on a plane is inside it, and no NaN can arise.
+
+A child is hit when its kind is node or triangle and
+
+::
+
+  entry = max(t_near_x, t_near_y, t_near_z, tmin)
+  exit  = min(t_far_x, t_far_y, t_far_z, tmax)
+  entry <= exit
+
+The result lists the hit children sorted by ``entry``, nearest first, with
+ties in child slot order, and their count (0 to 4). Unused entries of
+``node_children`` are zero.
+
+Triangle test
+-------------
+
+The triangle engine runs 46 operations on one fused multiply-add. The
+operations below define the result exactly, in this order of data flow.
+Here ``t = tau * 2^-12`` and ``w = (4096 - tau) * 2^-12``, both exact in
+FP32, and ``Vj_k`` is vertex ``k`` of keyframe ``j``.
+
+==  =============================================  ======  ==============
+#   Operation                                      Count   Name
+==  =============================================  ======  ==============
+1   ``x = fma(V1_k[a], t, -O[a])``                 9       interpolation
+2   ``A_k[a] = fma(V0_k[a], w, x)``                9       and translation
+3   ``X_k = fma(-Sx, A_k[kz], A_k[kx])``           3       shear
+4   ``Y_k = fma(-Sy, A_k[kz], A_k[ky])``           3       shear
+5   ``Z_k = fma(Sz, A_k[kz], +0)``                 3       scaled depth
+6   ``p = fma(X2, Y1, +0)``, ``q = fma(Y2, X1,     6       edge products
+    +0)`` and the same for V and W
+7   ``U = fma(p_U, 1, -q_U)``, likewise V, W       3       edge functions
+8   ``det = fma(fma(U, 1, V), 1, W)``              2       determinant
+9   ``T = fma(W, Z2, fma(V, Z1, fma(U, Z0, +0)))`` 3       distance
+10  ``e = fma(-det, x0, 1)``,                      2       reciprocal
+    ``x1 = fma(x0, e, x0)``
+11  ``t = fma(T, x1, +0)``, ``u = fma(U, x1,       3       results
+    +0)``, ``v = fma(V, x1, +0)``
+==  =============================================  ======  ==============
+
+The edge functions are::
+
+  U = X2 * Y1 - Y2 * X1      (edge V1 V2)
+  V = X0 * Y2 - Y0 * X2      (edge V2 V0)
+  W = X1 * Y0 - Y1 * X0      (edge V0 V1)
+
+with each product rounded on its own before the subtraction. A shared edge
+then gives exactly opposite values in its two triangles, because rounding
+to nearest is symmetric in sign, so a closed mesh has no cracks. (With one
+product fused into the subtraction, the two triangles of a shared edge can
+both reject a ray through it.)
+
+The seed ``x0`` comes from a 256-entry table indexed by bits 22:15 of
+``det``::
+
+  T[i] = floor((2^22 + 513 + 2i) / (2 * (513 + 2i)))    (2050 to 4088)
+  x0   = sign(det) * T[i] * 2^-12 * 2^(127 - E)
+
+where ``E`` is the biased exponent of ``det``. ``x0`` is 0 when ``det`` is
+zero, infinite or NaN, or when ``E`` is 253 or more.
+
+The triangle is hit when all of these hold:
+
+- ``U``, ``V`` and ``W`` are not of mixed strict sign (no two of them with
+  one below zero and the other above), so a zero counts as inside for
+  either winding;
+- ``det`` is not zero and not NaN;
+- ``tmin <= t`` and ``t < tmax``, with ``tmax`` as received.
+
+The result carries ``hit``, ``t``, ``u``, ``v`` and the primitive id. When
+``hit`` is 0 the other fields are don't-care at the tile; the top ignores
+them.
+
+The tile
+--------
+
+The tile takes work from the spine on its spine edge and sends results from
+its outer edge. Every input and output is registered at the tile edge.
+
+Input stage
+  An item arrives as beat 0 (``work_valid`` with ``work_last`` low) and
+  beat 1 (``work_valid`` with ``work_last`` high) on consecutive cycles.
+  ``work_kind`` (0 node, 1 triangle) and ``work_tag`` (the ray's slot) are
+  the same on both beats. ``work_ray`` carries sideband bits 135:0 with
+  beat 0 and bits 271:136 with beat 1. Cycle 0 of an item is the cycle in
+  which its beat 0 stands at the tile's ports.
+
+Node engine
+  The per-node terms take the first cycles after beat 1. The two plane
+  evaluators then take one child and axis a cycle (near and far plane
+  together), 12 cycles a node, and a compare-and-sort stage follows.
+  ``node_valid`` stands at the tile's output for one cycle exactly
+  ``NODE_LATENCY`` cycles after cycle 0. The engine accepts a node in any
+  cycle at least ``NODE_INTERVAL`` (12) cycles after the previous node's
+  cycle 0.
+
+Triangle engine
+  One FP32 fused multiply-add issues one operation a cycle and returns it
+  four cycles later. A register file with three read ports holds two
+  triangle contexts. The 46 operations follow a fixed schedule, given in
+  the tile's RTL as a table with one row per issue slot, and the result
+  leaves exactly ``TRI_LATENCY`` cycles after cycle 0. The engine accepts a
+  triangle exactly ``TRI_INTERVAL`` (48) cycles after the previous one's
+  cycle 0, or at any time ``TRI_GAP`` cycles or more after it. The tail of
+  one triangle overlaps the head of the next only in the first case, and
+  the schedule is built so that their issue slots never meet there.
+
+Clock gating and operand isolation
+  The engines' register groups are behind clock gates whose enables come
+  from the beat valids one stage ahead, and the multiply-add and plane
+  evaluators hold their operands while idle.
+
+The values of ``NODE_LATENCY``, ``TRI_LATENCY`` and ``TRI_GAP`` are in the
+package (``rtu_pkg``), and the top's dispatcher uses the same constants.
+The limits are 28 cycles for nodes and 60 for triangles.
+
+The top
+-------
+
+Intake
+  A ray is accepted when ``ray_valid`` and ``ray_ready`` are both high.
+  ``ray_ready`` is high when a slot is free, ``CTRL.enable`` is 1, no root
+  change is pending and the unit is out of reset. The intake picks the
+  half (slots 0 to 127 north, 128 to 255 south) with more free slots, the
+  north one on a tie, and the lowest free slot in it. It writes ``ray0``,
+  ``ray1``, ``ray2`` and ``hit`` (tmax, prim 0xffffffff, u and v zero) in
+  one dispatcher cycle, and clears the slot's hit and restarted flags.
+
+Stack units
+  Each half has one stack unit over two banks (bank = slot bits 7:6, word
+  = slot bits 5:0). A pop reads the stack word. A push reads and writes
+  it. Each slot's depth and mode are kept in registers. In restart mode
+  the word holds the next item (bits 31:0), its level (bits 39:32) and the
+  trail (level ``L`` at bits ``40 + 3L`` upward).
+
+Fetch
+  Each half issues fetches of its popped items on its own port
+  (``fetch0`` north, ``fetch1`` south). The tag is ``{kind, slot}``. At
+  most 128 fetches are outstanding on a port, one for each slot of its
+  half.
+
+Fill buffers and dispatcher
+  Each fill port feeds a buffer of two items, and ``fillN_ready`` is high
+  when the buffer has room for a beat. On one port, beat 0 and beat 1 of an
+  item come in order, possibly with gaps, and items do not interleave. A
+  fill whose slot has no fetch outstanding, or whose kind differs from the
+  fetch, is discarded and counted. Fill 0 serves the north row of tiles
+  and fill 1 the south row.
+
+  The dispatcher starts at most one complete item a cycle. It keeps a
+  timer for each tile and engine, exact because tile latencies are fixed,
+  and binds the item to the lowest-numbered tile of its row whose engine
+  of that kind can accept it two cycles later. It reads the ray's words
+  from the ray and hit SRAMs, then sends beat 0 and beat 1 down the row's
+  spine on consecutive cycles with the sideband halves and that tile's
+  valid. An item whose row has no free engine waits, and the other item of
+  the same buffer may go first. Intake writes, hit writes and completion
+  reads take dispatcher cycles of their own.
+
+Collectors and results
+  The north and south collectors take the results of their row and queue
+  them for the stack unit of that half, which pushes node children or
+  advances the trail. Triangle hits are written to the hit SRAM, and the
+  ray is not ready again until the write is done.
+
+Hit port
+  A completed ray's hit and ``ray0`` words are read in one dispatcher
+  cycle. The record travels east in four 64-bit beats to the hit port
+  register, which offers it on ``hit_data`` with ``hit_valid``. The slot is
+  freed when the record is taken from the east register. Back-pressure on
+  ``hit_ready`` holds completed rays in their slots.
+
+SRAMs
+-----
+
+==========  =================  =======  =====================================
+Instance    Macro              Words    Contents
+==========  =================  =======  =====================================
+``ray0``    fakeram_256x128    256x128  origin 95:0, time 107:96, perm
+                                        110:108, tag 127:112
+``ray1``    fakeram_256x128    256x128  rcp 95:0, tmin 127:96
+``ray2``    fakeram_256x128    256x128  shear 95:0, tmin 127:96
+``hit``     fakeram_256x128    256x128  t 31:0, prim 63:32, u 95:64, v 127:96
+``stack0``  fakeram7_64x256    64x256   slots 0 to 63
+to
+``stack3``                              slots 192 to 255
+==========  =================  =======  =====================================
+
+Every SRAM is single-port with a registered read (data one cycle after the
+address) and no write mask. Each sits behind a wrapper (``rtu_sram_256x128``,
+``rtu_sram_64x256``) with our own behavioural model, since the kit's Liberty
+for these macros is typical only and one of its Verilog files is an empty
+stub. Timing through the SRAMs carries a 10% derate and is an estimate.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock at 800 MHz. ``axi_clk`` is ``clk`` divided by two
+outside the block with rising edges aligned, and paths between the two are
+timed as synchronous, so no synchronizer stands between them. In scan shift
+both clocks run at 100 MHz in phase and every clock gate is open through its
+test enable.
+
+``rst_n`` is active low and synchronous. It is registered at the top and
+passed through a three-stage pipeline to each tile. It must be held low for
+at least 16 ``clk`` cycles. ``axi_rst_n`` is active low and synchronous to
+``axi_clk``, and must be held low for at least 4 ``axi_clk`` cycles.
+
+A core reset alone drops every ray in flight, empties the fill buffers,
+clears the core registers (``CTRL``, both roots, counters), and holds every
+core port idle (``ray_ready``, ``fillN_ready``, ``fetchN_valid`` and
+``hit_valid`` low). The L0 drops this unit's outstanding fetches while
+``rst_n`` is low. A register access that the AXI side accepted before the
+core reset still completes, with SLVERR, and a write that had not reached
+the core register has no effect. New accesses wait until the core reset
+ends. An AXI reset alone clears the AXI handshake only, and rays keep
+flowing. SRAM contents are not reset.
