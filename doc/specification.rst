@@ -45,9 +45,10 @@ Directed roundings never produce -0 or denormals. An exact zero is +0. A
 magnitude below 2^-126 goes to the neighbour in the rounding direction, so
 ``down`` gives +0 for a small positive value and -2^-126 for a small
 negative one, and ``up`` gives +2^-126 and +0. A magnitude beyond the largest
-finite value goes to that value or to infinity, again by direction (``down``
-of a large positive value is the largest finite value, ``up`` of it is
-+inf).
+finite value goes to the largest finite value of the format (0x7f7fffff
+for FP32, 0x7f7fff00 for the 16-bit significand) or to infinity, again by
+direction (``down`` of a large positive value is the largest finite value,
+``up`` of it is +inf).
 
 Comparisons are numeric, so -0 equals +0 and infinities order as usual.
 
@@ -74,11 +75,15 @@ Ray word (``ray_data``, 512 bits)
 
 The caller computes ``rcp``, ``shear`` and ``perm`` from the direction d.
 ``perm[1:0]`` is ``kz`` (0, 1, 2 for x, y, z), the axis of the largest
-``|d|``. ``kx = (kz + 1) mod 3`` and ``ky = (kx + 1) mod 3``, and they are
+``|d|``, the lowest axis on a tie. ``kx = (kz + 1) mod 3`` and ``ky = (kx + 1) mod 3``, and they are
 swapped when ``perm[2]`` is 1 (set when ``d[kz]`` is negative, to keep the
 winding). ``Sx = d[kx] / d[kz]``, ``Sy = d[ky] / d[kz]`` and ``Sz = 1 /
-d[kz]``. A direction component of zero gives an infinite ``rcp`` on that
-axis.
+d[kz]``. The caller flushes denormal direction components to zero first,
+and a direction component of zero gives an infinite ``rcp`` on that axis.
+Non-zero components must be below 2^126 in magnitude, since a larger one has
+a denormal reciprocal, which the tile reads as zero. Origins, frame origins,
+``tmin`` and ``tmax`` are never NaN, and ``perm[1:0]`` is never 3. The
+unit's results for inputs outside these rules are not specified.
 
 Child reference (32 bits), also a stack entry and the ``BVH_ROOT`` value
   Bits 31:30 are the kind (0 empty, 1 node, 2 triangle, 3 reserved and
@@ -297,7 +302,8 @@ The seed ``x0`` comes from a 256-entry table indexed by bits 22:15 of
   x0   = sign(det) * T[i] * 2^-12 * 2^(127 - E)
 
 where ``E`` is the biased exponent of ``det``. ``x0`` is 0 when ``det`` is
-zero, infinite or NaN, or when ``E`` is 253 or more.
+zero, infinite or NaN, or when ``E`` is 253 or more, and that zero is
++0.
 
 The triangle is hit when all of these hold:
 
