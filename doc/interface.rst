@@ -81,9 +81,15 @@ Hits
 Registers
 ---------
 
-The AXI4-Lite port is 32 bits wide with byte addresses. The unit takes one
-write (address and data together) and one read at a time. ``wstrb`` is
-ignored: every write is a full word. A read of an unmapped address returns
+The AXI4-Lite port is 32 bits wide with byte addresses. Address bits 1:0
+are ignored, so every access is to the word that holds the address. The
+unit takes one write (address and data together) and one read at a time.
+``wstrb`` is ignored, and every write is a full word. The AXI side
+registers each valid before it raises the matching ready, so a transfer
+completes two ``axi_clk`` cycles after valid rises, and the response
+follows two cycles later (three when a read waits behind a write).
+``bready`` and ``rready`` pass one gate before their flops, because a
+registered ready would see the response's handshake a cycle late. A read of an unmapped address returns
 0 with SLVERR, and a write to it has no effect and returns SLVERR. A write
 to a read-only register has no effect and returns OKAY.
 
@@ -111,8 +117,11 @@ fetch is outstanding and the fill buffers are empty.
 
 Every register lives in the core clock domain, reset by ``rst_n``. The AXI
 side passes each access to the core and returns the core's answer, so a
-read returns the value after every earlier write, and an access takes a
-few ``axi_clk`` cycles.
+read returns the value after every earlier write. Each access carries a
+request bit that the core echoes when it has performed the access, and
+the AXI side issues the next access against the current echo, so an
+access is performed exactly once although each ``axi_clk`` value is seen
+by two ``clk`` edges.
 
 Requests that meet
 ------------------
@@ -131,9 +140,12 @@ accepted in the same cycle                to the core first, so the read
                                           takes the value. Rays in flight
                                           finish on the old root, restarts
                                           included.
-``BVH_ROOT`` written with no ray          It becomes active within a few
-in flight                                 cycles, before the next ray is
-                                          taken.
+``BVH_ROOT`` written with no ray          It becomes active at the second
+in flight                                 ``clk`` edge after the write, if
+                                          no ray was in flight in the cycle
+                                          before. A ray taken in the cycle
+                                          of the write counts as in flight
+                                          and holds the change back.
 Fill for a slot with no fetch             Taken, discarded and counted.
 outstanding
 First beats on both fill ports in one     Both are taken. Each buffer holds its
@@ -182,9 +194,18 @@ If one does, it is discarded and counted, like any fill for a slot with no
 fetch outstanding.
 
 ``rst_n`` must be low for at least 16 ``clk`` cycles and ``axi_rst_n`` for
-at least 4 ``axi_clk`` cycles. Every port takes a transfer in the first
-cycle after its reset ends (the first ``axi_clk`` cycle for the AXI port),
-when the other reset is not asserted.
+at least 4 ``axi_clk`` cycles. A valid raised in the first cycle after a
+reset ends is taken (the first ``axi_clk`` cycle for the AXI port), when
+the other reset is not asserted. The core ports can raise ready in that
+cycle, and the AXI port raises its ready one cycle later, as always.
+
+A core reset leaves a response already offered on B or R as it is. An
+access accepted at the first ``axi_clk`` edge that sees ``rst_n`` low, or
+still waiting for the core, is answered with SLVERR, and a read so
+answered returns 0. Under an AXI reset, a handshake at the first reset
+edge does not count. A write accepted before the AXI reset reaches the
+core one ``clk`` edge later and takes effect, but its response is never
+sent.
 
 Tile ports
 ----------
