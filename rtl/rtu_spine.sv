@@ -1,0 +1,37 @@
+// Spine pipeline register of one row: one beat a cycle, broadcast to the row's tiles with a valid line per tile
+module rtu_spine import rtu_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic load,
+  input  logic last,
+  input  logic [ROW_TILES-1:0] tile,
+  input  logic kind,
+  input  logic [7:0] tag,
+  input  logic [511:0] data,
+  input  logic [SIDE_HALF-1:0] side,
+
+  output logic [ROW_TILES-1:0] work_valid,
+  output logic work_last,
+  output logic work_kind,
+  output logic [7:0] work_tag,
+  output logic [511:0] work_data,
+  output logic [SIDE_HALF-1:0] work_ray
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) work_valid <= '0;
+    else work_valid <= load ? tile : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      work_last <= last;
+      work_kind <= kind;
+      work_tag <= tag;
+      work_data <= data;
+      work_ray <= side;
+    end
+  end
+
+endmodule
