@@ -5,8 +5,10 @@ This document gives what is seen at the ports and registers of ``rtu_top``
 and ``rtu_tile``. Data formats and traversal rules are in the
 *Olivewood-RTU specification*, section *Data formats*.
 
-Every port of the top is registered next to its pin. All valid/ready
-channels follow the usual rule: a transfer happens in a cycle where valid
+Every port of the top is registered next to its pin. The ready inputs
+``fetchN_ready`` and ``hit_ready`` drive the load enable of their port's
+output register directly, since a registered ready would arrive a cycle
+late for the handshake. All valid/ready channels follow the usual rule: a transfer happens in a cycle where valid
 and ready are both high, a source holds its valid and data until the
 transfer, and ready may depend on nothing in the same cycle.
 
@@ -56,7 +58,9 @@ top's ``clk`` registers and the last through its ``axi_clk`` registers.
 Rays
   A ray is taken when ``ray_valid`` and ``ray_ready`` are high. ``ray_ready``
   is low while no slot is free, ``CTRL.enable`` is 0, a root change is
-  pending, or the core is in reset. At most one ray is taken a cycle.
+  pending, or the core is in reset. ``ray_ready`` is never high in two
+  cycles running, so at most one ray is taken every two cycles, which is
+  far above the rate at which rays complete.
 
 Fetches
   Each half keeps at most one fetch outstanding for each of its 128 slots.
@@ -69,9 +73,9 @@ Fills
   fetch's tag. Gaps between the two beats are allowed, and the beats of
   different items never interleave on one port. ``fillN_ready`` is high
   when the two-item buffer behind the port has room for a beat. A fill
-  whose tag names a slot with no fetch outstanding, or a kind other than
-  the outstanding fetch's, is taken and discarded, and
-  ``FILL_DISCARDS`` counts it once (at beat 1).
+  whose tag names a slot with no fetch outstanding, a slot of the other
+  half, or a kind other than the outstanding fetch's, is taken and
+  discarded, and ``FILL_DISCARDS`` counts it once (at beat 1).
 
 Hits
   A record is offered when a ray completes and stays on ``hit_data`` until
