@@ -118,9 +118,14 @@ Triangle (1024 bits)
   keyframe 0      287:0       vertices V0, V1, V2 as FP32 vectors, vertex
                               ``k`` at ``96k``
   keyframe 1      575:288     the same vertices at keyframe 1
-  primitive id    607:576     returned with a hit
+  primitive id    607:576     returned with a hit, never 0xffffffff
   (zero)          1023:608
   ==============  ==========  ===========================================
+
+The primitive id 0xffffffff is reserved, because the hit SRAM holds it
+until a ray's first hit and the record's hit bit is derived from it.
+Bits 1023:640 of either item are zero, so the top keeps and sends only
+bits 639:512 of beat 1 and drives the rest of that beat as zero.
 
 An item travels as two 512-bit beats: beat 0 holds bits 511:0 and beat 1
 holds bits 1023:512.
@@ -374,10 +379,17 @@ Intake
 
 Stack units
   Each half has one stack unit over two banks (bank = slot bits 7:6, word
-  = slot bits 5:0). A pop reads the stack word. A push reads and writes
-  it. Each slot's depth and mode are kept in registers. In restart mode
-  the word holds the next item (bits 31:0), its level (bits 39:32) and the
-  trail (level ``L`` at bits ``40 + 3L`` upward).
+  = slot bits 5:0). A pop reads the stack word, and every result rewrites
+  it with a read-modify-write in the cycles that the dispatcher reserved
+  for it. The word carries its own mode and depth, so slot registers hold
+  only a few flags. In stack mode, entry ``i`` is at bits ``32i`` upward,
+  bit 30 of entry 0 is 0 (the mode), and bit 30 of entries 4 to 7 holds
+  the depth. Those bits can be borrowed because a stored reference is
+  always a node or a triangle, whose kind field has bit 30 fixed by bit
+  31. In restart mode bit 30 is 1, and the word holds the next item
+  (bits 31:0, its kind read from bit 31 alone), its level (bits 39:32) and the
+  trail (level ``L`` at bits ``40 + 3L`` upward). A new ray's first pop
+  takes the root and writes the initial word instead of reading one.
 
 Fetch
   Each half issues fetches of its popped items on its own port
@@ -406,8 +418,11 @@ Fill buffers and dispatcher
 Collectors and results
   The north and south collectors take the results of their row and queue
   them for the stack unit of that half, which pushes node children or
-  advances the trail. Triangle hits are written to the hit SRAM, and the
-  ray is not ready again until the write is done.
+  advances the trail. Triangle hits are written to the hit SRAM. Hit
+  writes take the dispatcher's first priority and every hit SRAM read
+  waits for pending hit writes, so a ray's next item always sees its new
+  ``tmax``. A tile drives its result fields to zero while their valid is
+  low, so a collector only ORs the buses of its row.
 
 Hit port
   A completed ray's hit and ``ray0`` words are read in one dispatcher

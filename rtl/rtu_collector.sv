@@ -1,7 +1,8 @@
 // Result collector of one row
 // The dispatcher's calendar lets at most one result of the row, node or triangle, reach the tiles' outputs in a
-// cycle, so the collector is an AND-OR select into one register rather than a queue. The selected slot also leaves
-// unregistered, to address the stack bank read in the same cycle.
+// cycle, and a tile's result fields read zero while their valid is low, so the collector ORs the row's buses
+// into one register rather than queueing or selecting. The slot also leaves unregistered, to address the
+// stack bank read in the same cycle.
 module rtu_collector import rtu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -45,16 +46,10 @@ module rtu_collector import rtu_pkg::*; (
     hit = 1'b0;
     payload = '0;
     for (int i = 0; i < ROW_TILES; i++) begin
-      if (node_valid[i]) begin
-        slot = slot | node_tag[i][6:0];
-        count = count | node_count[i];
-        payload = payload | node_children[i];
-      end
-      if (tri_valid[i]) begin
-        slot = slot | tri_tag[i][6:0];
-        hit = hit | tri_hit[i];
-        payload = payload | {tri_v[i], tri_u[i], tri_prim[i], tri_t[i]};
-      end
+      slot = slot | node_tag[i][6:0] | tri_tag[i][6:0];
+      count = count | node_count[i];
+      hit = hit | tri_hit[i];
+      payload = payload | node_children[i] | {tri_v[i], tri_u[i], tri_prim[i], tri_t[i]};
     end
   end
 
@@ -62,6 +57,10 @@ module rtu_collector import rtu_pkg::*; (
   assign arrive_slot = slot;
 
   // collector register
+  // The payload is held inverted: our flops have only an inverted output, and the stack unit and the hit
+  // write register then take it without an inverter per bit.
+  logic [127:0] payload_n_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) result_valid <= 1'b0;
     else result_valid <= any;
@@ -73,11 +72,22 @@ module rtu_collector import rtu_pkg::*; (
       result_slot <= slot;
       result_count <= count;
       result_hit <= hit;
-      result_payload <= payload;
+      payload_n_q <= ~payload;
     end
   end
 
+  assign result_payload = ~payload_n_q;
+
   // the register is a queue of one entry: it overflows if two results meet
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0({node_valid, tri_valid}));
+
+  // idle result buses read zero
+  for (genvar i = 0; i < ROW_TILES; i++) begin : g_idle
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !node_valid[i] |-> node_tag[i] == '0 && node_count[i] == '0 && node_children[i] == '0);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !tri_valid[i] |-> tri_tag[i] == '0 && !tri_hit[i] && tri_t[i] == '0 && tri_u[i] == '0 && tri_v[i] == '0
+                         && tri_prim[i] == '0);
+  end
 
 endmodule

@@ -103,25 +103,23 @@ module rtu_dispatcher import rtu_pkg::*; (
     end
   end
 
-  // result calendars: entry k describes the cycle k ahead at the row's tile outputs
-  logic [CAL-1:0] cal_valid_q [2];
-  logic [CAL-1:0] cal_bank_q [2];
+  // result calendars: entry k of bank b is set when a result of the row for a slot in bank b reaches the
+  // tile outputs k cycles ahead
+  logic [1:0][CAL-1:0] cal_q [2];
+  logic [CAL-1:0] cal_any [2];
   logic [1:0][1:0] node_slot_free;
   logic [1:0][1:0] tri_slot_free;
 
   for (genvar r = 0; r < 2; r++) begin : g_cal_row
+    assign cal_any[r] = cal_q[r][0] | cal_q[r][1];
     for (genvar b = 0; b < 2; b++) begin : g_cal_bank
-      assign node_slot_free[r][b] = !cal_valid_q[r][NODE_POS]
-        && !(cal_valid_q[r][NODE_POS-1] && cal_bank_q[r][NODE_POS-1] == 1'(b))
-        && !(cal_valid_q[r][NODE_POS+1] && cal_bank_q[r][NODE_POS+1] == 1'(b));
-      assign tri_slot_free[r][b] = !cal_valid_q[r][TRI_POS]
-        && !(cal_valid_q[r][TRI_POS-1] && cal_bank_q[r][TRI_POS-1] == 1'(b))
-        && !(cal_valid_q[r][TRI_POS+1] && cal_bank_q[r][TRI_POS+1] == 1'(b));
+      assign node_slot_free[r][b] = !cal_any[r][NODE_POS] && !cal_q[r][b][NODE_POS-1] && !cal_q[r][b][NODE_POS+1];
+      assign tri_slot_free[r][b] = !cal_any[r][TRI_POS] && !cal_q[r][b][TRI_POS-1] && !cal_q[r][b][TRI_POS+1];
     end
-    assign arrive_valid[r] = cal_valid_q[r][0];
-    assign arrive_bank[r] = cal_bank_q[r][0];
-    assign arrive_next_valid[r] = cal_valid_q[r][1];
-    assign arrive_next_bank[r] = cal_bank_q[r][1];
+    assign arrive_valid[r] = cal_any[r][0];
+    assign arrive_bank[r] = cal_q[r][1][0];
+    assign arrive_next_valid[r] = cal_any[r][1];
+    assign arrive_next_bank[r] = cal_q[r][1][1];
   end
 
   // item choice
@@ -271,8 +269,8 @@ module rtu_dispatcher import rtu_pkg::*; (
         node_wait_q[t] <= '0;
         tri_since_q[t] <= SINCE_BITS'(TRI_GAP);
       end
-      cal_valid_q[0] <= '0;
-      cal_valid_q[1] <= '0;
+      cal_q[0] <= '0;
+      cal_q[1] <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
         if (go_item && pick_row == 1'(t / ROW_TILES) && pick_tile[t % ROW_TILES] && pick_kind == KIND_NODE)
@@ -285,21 +283,13 @@ module rtu_dispatcher import rtu_pkg::*; (
           tri_since_q[t] <= tri_since_q[t] + 1'b1;
       end
       for (int r = 0; r < 2; r++) begin
-        cal_valid_q[r] <= {1'b0, cal_valid_q[r][CAL-1:1]};
-        if (go_item && pick_row == 1'(r)) begin
-          if (pick_kind == KIND_NODE) cal_valid_q[r][NODE_POS-1] <= 1'b1;
-          else cal_valid_q[r][TRI_POS-1] <= 1'b1;
+        for (int b = 0; b < 2; b++) begin
+          cal_q[r][b] <= {1'b0, cal_q[r][b][CAL-1:1]};
+          if (go_item && pick_row == 1'(r) && pick_slot[6] == 1'(b)) begin
+            if (pick_kind == KIND_NODE) cal_q[r][b][NODE_POS-1] <= 1'b1;
+            else cal_q[r][b][TRI_POS-1] <= 1'b1;
+          end
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      cal_bank_q[r] <= {1'b0, cal_bank_q[r][CAL-1:1]};
-      if (go_item && pick_row == 1'(r)) begin
-        if (pick_kind == KIND_NODE) cal_bank_q[r][NODE_POS-1] <= pick_slot[6];
-        else cal_bank_q[r][TRI_POS-1] <= pick_slot[6];
       end
     end
   end
@@ -312,17 +302,29 @@ module rtu_dispatcher import rtu_pkg::*; (
   assign side = {1'b0, ray0_rdata[110:108], ray0_rdata[107:96], hit_rdata[31:0], direction_word[127:96],
                  direction_word[95:0], ray0_rdata[95:0]};
 
-  // beat 1 stage, one per row
+  // beat 1 stage
+  // A row never starts items in two cycles running, and only one item starts a cycle, so the rows share one
+  // beat 1 register: it is loaded with beat 0's cycle and read in the next.
+  logic second_entry_q;
+  logic second_kind_q;
+  logic [ROW_TILES-1:0] second_tile_q;
+  logic [6:0] second_slot_q;
+  logic [SIDE_HALF-1:0] second_side_q;
   logic [1:0] second_valid_q;
-  logic [1:0] second_entry_q;
-  logic [1:0] second_kind_q;
-  logic [ROW_TILES-1:0] second_tile_q [2];
-  logic [6:0] second_slot_q [2];
-  logic [SIDE_HALF-1:0] second_side_q [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) second_valid_q <= 2'b00;
     else second_valid_q <= {cmd_valid_q && cmd_row_q, cmd_valid_q && !cmd_row_q};
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid_q) begin
+      second_entry_q <= cmd_entry_q;
+      second_kind_q <= cmd_kind_q;
+      second_tile_q <= cmd_tile_q;
+      second_slot_q <= cmd_slot_q;
+      second_side_q <= side[SIDE_BITS-1:SIDE_HALF];
+    end
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_row
@@ -330,24 +332,14 @@ module rtu_dispatcher import rtu_pkg::*; (
 
     assign first = cmd_valid_q && cmd_row_q == 1'(r);
 
-    always_ff @(posedge clk) begin
-      if (first) begin
-        second_entry_q[r] <= cmd_entry_q;
-        second_kind_q[r] <= cmd_kind_q;
-        second_tile_q[r] <= cmd_tile_q;
-        second_slot_q[r] <= cmd_slot_q;
-        second_side_q[r] <= side[SIDE_BITS-1:SIDE_HALF];
-      end
-    end
-
     assign beat_load[r] = first || second_valid_q[r];
     assign beat_last[r] = !first;
-    assign beat_tile[r] = first ? cmd_tile_q : second_tile_q[r];
-    assign beat_kind[r] = first ? cmd_kind_q : second_kind_q[r];
-    assign beat_tag[r] = {1'(r), first ? cmd_slot_q : second_slot_q[r]};
-    assign beat_side[r] = first ? side[SIDE_HALF-1:0] : second_side_q[r];
+    assign beat_tile[r] = first ? cmd_tile_q : second_tile_q;
+    assign beat_kind[r] = first ? cmd_kind_q : second_kind_q;
+    assign beat_tag[r] = {1'(r), first ? cmd_slot_q : second_slot_q};
+    assign beat_side[r] = first ? side[SIDE_HALF-1:0] : second_side_q;
     assign read_valid[r] = beat_load[r];
-    assign read_entry[r] = first ? cmd_entry_q : second_entry_q[r];
+    assign read_entry[r] = first ? cmd_entry_q : second_entry_q;
     assign read_last[r] = !first;
   end
 

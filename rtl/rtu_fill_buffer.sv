@@ -3,7 +3,9 @@
 // item that matches is written to an entry whose beat-0 half is free. The dispatcher sees an item as soon as
 // its beat 1 stands in the port register, and reads beat 0 and beat 1 out on two consecutive cycles, freeing
 // each half as it goes. fill_ready counts free beat places, assumes that the cycle's own beat was taken, and
-// counts the halves that the dispatcher will free before the next beat needs them.
+// counts the halves that the dispatcher will free before the next beat needs them. Only bits 127:0 of beat 1
+// carry fields (item bits 1023:640 are zero in both formats), so a tail half keeps those bits and beat 1
+// leaves with zeros above them.
 module rtu_fill_buffer import rtu_pkg::*; #(
   parameter logic PORT = 1'b0
 ) (
@@ -40,6 +42,8 @@ module rtu_fill_buffer import rtu_pkg::*; #(
   output logic ev_stall
 );
 
+  localparam int TAIL_BITS = 128;
+
   // port registers
   logic ready_q;
   logic take_q;
@@ -73,8 +77,8 @@ module rtu_fill_buffer import rtu_pkg::*; #(
   logic [1:0] sent_q;
   logic [1:0] kind_q;
   logic [6:0] slot_q [2];
-  logic [511:0] head_q [2];
-  logic [511:0] tail_q [2];
+  logic [511:0] head_n_q [2];
+  logic [TAIL_BITS-1:0] tail_n_q [2];
   logic in_item_q;
   logic accepting_q;
   logic fill_entry_q;
@@ -133,10 +137,12 @@ module rtu_fill_buffer import rtu_pkg::*; #(
     end
   end
 
+  // The halves hold their beats inverted. Our flops have only an inverted output, so this saves an inverter
+  // per bit on the copy from the port register and on the read.
   for (genvar e = 0; e < 2; e++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (head_write && target == e) head_q[e] <= data_q;
-      if (tail_write && fill_entry_q == e) tail_q[e] <= data_q;
+      if (head_write && target == e) head_n_q[e] <= ~data_q;
+      if (tail_write && fill_entry_q == e) tail_n_q[e] <= ~data_q[TAIL_BITS-1:0];
     end
     assign item_valid[e] = (complete_q[e] || (tail_write && fill_entry_q == e)) && !sent_q[e];
     assign item_kind[e] = kind_q[e];
@@ -144,7 +150,19 @@ module rtu_fill_buffer import rtu_pkg::*; #(
   end
 
   assign item_older = older_q;
-  assign read_data = read_last ? tail_q[read_entry] : head_q[read_entry];
+
+  // read select, one-hot over the four halves
+  logic [1:0] head_select;
+  logic [1:0] tail_select;
+
+  assign head_select = {!read_last && read_entry, !read_last && !read_entry};
+  assign tail_select = {read_last && read_entry, read_last && !read_entry};
+  assign read_data[511:TAIL_BITS] = ({(512-TAIL_BITS){head_select[0]}} & ~head_n_q[0][511:TAIL_BITS])
+                                    | ({(512-TAIL_BITS){head_select[1]}} & ~head_n_q[1][511:TAIL_BITS]);
+  assign read_data[TAIL_BITS-1:0] = ({TAIL_BITS{head_select[0]}} & ~head_n_q[0][TAIL_BITS-1:0])
+                                    | ({TAIL_BITS{head_select[1]}} & ~head_n_q[1][TAIL_BITS-1:0])
+                                    | ({TAIL_BITS{tail_select[0]}} & ~tail_n_q[0])
+                                    | ({TAIL_BITS{tail_select[1]}} & ~tail_n_q[1]);
 
   // fill_ready: room for this cycle's possible beat and the next one. A half that the dispatcher
   // frees in the next cycle counts as room already, since the next beat is written one cycle later.

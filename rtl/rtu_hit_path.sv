@@ -1,7 +1,7 @@
 // Completion and hit port
 // One completed ray at a time is picked from the done slots, its hit and ray0 words are read in a dispatcher
 // cycle, and the record travels east as four 64-bit beats through two pipeline registers into the hit port
-// register. The slot is freed when the record is taken at the port.
+// register. The slot is freed, and its done bit cleared, when the record is taken at the port.
 module rtu_hit_path import rtu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -11,7 +11,6 @@ module rtu_hit_path import rtu_pkg::*; (
   input  logic [255:0] done_vector,
   output logic done_clear,
   output logic [7:0] done_slot,
-  input  logic flag_hit,
   input  logic flag_restart,
 
   // dispatcher
@@ -36,12 +35,12 @@ module rtu_hit_path import rtu_pkg::*; (
   logic picked_q;
   logic request_q;
   logic [7:0] slot_q;
-  logic hit_flag_q;
   logic restart_flag_q;
   logic done_any;
   logic [7:0] done_index;
   logic pick;
   logic leave;
+  logic depart_q;
 
   rtu_first_one #(.WIDTH(256)) done_first (
     .bits(done_vector), .any(done_any), .index(done_index)
@@ -55,7 +54,7 @@ module rtu_hit_path import rtu_pkg::*; (
       picked_q <= 1'b0;
       request_q <= 1'b0;
     end else begin
-      busy_q <= pick || (busy_q && !leave);
+      busy_q <= pick || (busy_q && !depart_q);
       picked_q <= pick;
       request_q <= pick || (request_q && !comp_grant);
     end
@@ -63,50 +62,57 @@ module rtu_hit_path import rtu_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (pick) slot_q <= done_index;
-    if (picked_q) begin
-      hit_flag_q <= flag_hit;
-      restart_flag_q <= flag_restart;
-    end
+    if (picked_q) restart_flag_q <= flag_restart;
   end
 
-  assign done_clear = picked_q;
+  // The done bit is cleared as the slot departs, with the same decode as the intake's free vector, and the
+  // next pick waits for it.
+  assign done_clear = depart_q;
   assign done_slot = slot_q;
   assign comp_request = request_q;
   assign comp_slot = slot_q;
 
   // serializer
-  logic [191:0] record_q;
-  logic [2:0] remaining_q;
+  // Beat 0 goes east straight from the SRAM words, so only the upper beats wait here. The hit flag is
+  // not kept per slot: primitive id 0xffffffff is reserved, and the hit word holds it until the first hit.
+  logic [81:0] record_q;
+  logic [1:0] remaining_q;
+  logic record_hit;
+
+  assign record_hit = record_data[HIT_PRIM_LSB +: 32] != 32'hffff_ffff;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) remaining_q <= 3'd0;
-    else if (record_valid) remaining_q <= 3'd4;
-    else if (remaining_q != 3'd0) remaining_q <= remaining_q - 3'd1;
+    if (!rst_n) remaining_q <= 2'd0;
+    else if (record_valid) remaining_q <= 2'd3;
+    else if (remaining_q != 2'd0) remaining_q <= remaining_q - 2'd1;
   end
 
   always_ff @(posedge clk) begin
-    if (record_valid) record_q <= {46'd0, restart_flag_q, hit_flag_q, record_data};
-    else if (remaining_q != 3'd0) record_q <= {64'd0, record_q[191:64]};
+    if (record_valid) record_q <= {restart_flag_q, record_hit, record_data[143:64]};
+    else if (remaining_q != 2'd0) record_q[17:0] <= record_q[81:64];
   end
 
   // east pipeline
+  // The second stage holds its beat inverted. Our flops have only an inverted output, so neither copy needs
+  // an inverter per bit.
   logic [1:0] east_valid_q;
   logic [1:0] east_index_q [2];
-  logic [63:0] east_data_q [2];
+  logic [63:0] east_data_q;
+  logic [63:0] east_data_n_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) east_valid_q <= 2'b00;
-    else east_valid_q <= {east_valid_q[0], remaining_q != 3'd0};
+    else east_valid_q <= {east_valid_q[0], record_valid || remaining_q != 2'd0};
   end
 
   always_ff @(posedge clk) begin
-    if (remaining_q != 3'd0) begin
-      east_index_q[0] <= 2'(3'd4 - remaining_q);
-      east_data_q[0] <= record_q[63:0];
+    if (record_valid || remaining_q != 2'd0) begin
+      east_index_q[0] <= record_valid ? 2'd0 : 2'd0 - remaining_q;
+      east_data_q <= record_valid ? record_data[63:0] : record_q[63:0];
     end
     if (east_valid_q[0]) begin
       east_index_q[1] <= east_index_q[0];
-      east_data_q[1] <= east_data_q[0];
+      east_data_n_q <= ~east_data_q;
     end
   end
 
@@ -123,17 +129,15 @@ module rtu_hit_path import rtu_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (east_valid_q[1] && east_index_q[1] == 2'd0) port_q[63:0] <= east_data_q[1];
-    if (east_valid_q[1] && east_index_q[1] == 2'd1) port_q[127:64] <= east_data_q[1];
-    if (east_valid_q[1] && east_index_q[1] == 2'd2) port_q[145:128] <= east_data_q[1][17:0];
+    if (east_valid_q[1] && east_index_q[1] == 2'd0) port_q[63:0] <= ~east_data_n_q;
+    if (east_valid_q[1] && east_index_q[1] == 2'd1) port_q[127:64] <= ~east_data_n_q;
+    if (east_valid_q[1] && east_index_q[1] == 2'd2) port_q[145:128] <= ~east_data_n_q[17:0];
   end
 
   assign hit_valid = valid_q;
   assign hit_data = {110'd0, port_q};
 
   // slot release
-  logic depart_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) depart_q <= 1'b0;
     else depart_q <= leave;

@@ -95,20 +95,19 @@ module rtu_intake import rtu_pkg::*; (
   end
 
   // allocation choice
-  logic [6:0] north_index;
-  logic [6:0] south_index;
+  logic south;
+  logic [127:0] half_free;
+  logic [6:0] free_index;
 
-  rtu_first_one #(.WIDTH(128)) north_first (
-    .bits(free_q[127:0]), .any(), .index(north_index)
-  );
+  assign south = free_south_q > free_north_q;
+  assign half_free = south ? free_q[255:128] : free_q[127:0];
 
-  rtu_first_one #(.WIDTH(128)) south_first (
-    .bits(free_q[255:128]), .any(), .index(south_index)
+  rtu_first_one #(.WIDTH(128)) free_first (
+    .bits(half_free), .any(), .index(free_index)
   );
 
   always_ff @(posedge clk) begin
-    if (free_south_q > free_north_q) alloc_slot_q <= {1'b1, south_index};
-    else alloc_slot_q <= {1'b0, north_index};
+    alloc_slot_q <= {south, free_index};
   end
 
   // ray_ready

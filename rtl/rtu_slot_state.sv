@@ -1,8 +1,9 @@
 // Per-slot traversal state of one half (128 slots)
 // A slot is ready (waiting for a pop), has a fetch outstanding, or is done (waiting for its completion read),
-// and otherwise its item is somewhere between the fill buffer and the stack unit. Depth, restart mode and the
-// hit flag sit beside these bits. Each unit that moves a slot owns one write port, and no two ports name the
-// same slot in one cycle because a ray has exactly one item or step in flight.
+// and otherwise its item is somewhere between the fill buffer and the stack unit. A slot is started once its
+// first pop has written the stack word, and the restarted flag is kept for the hit record. Depth and mode live in the stack
+// word itself. Each unit that moves a slot owns one write port, and no two ports name the same slot in one
+// cycle because a ray has exactly one item or step in flight.
 module rtu_slot_state import rtu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -16,11 +17,9 @@ module rtu_slot_state import rtu_pkg::*; (
   input  logic pop_valid,
   input  logic [6:0] pop_slot,
   input  logic [6:0] pop_read_slot,
-  output logic [3:0] pop_depth,
-  output logic pop_restart,
+  output logic pop_fresh,
   input  logic commit_valid,
   input  logic [6:0] commit_slot,
-  input  logic [3:0] commit_depth,
   input  logic commit_kind,
 
   // fill check
@@ -30,27 +29,15 @@ module rtu_slot_state import rtu_pkg::*; (
   input  logic fill_clear,
 
   // results
-  input  logic [6:0] result_slot,
-  output logic [3:0] result_depth,
-  output logic result_restart,
   input  logic result_valid,
-  input  logic result_depth_write,
-  input  logic [3:0] result_new_depth,
+  input  logic [6:0] result_slot,
   input  logic result_set_restart,
-  input  logic result_set_ready,
   input  logic result_set_done,
-
-  // hit writes
-  input  logic hit_valid,
-  input  logic [6:0] hit_slot,
-  input  logic hit_set_done,
 
   // completion
   output logic [127:0] done_vector,
   input  logic done_clear,
   input  logic [6:0] done_slot,
-  input  logic [6:0] flag_slot,
-  output logic flag_hit,
   output logic flag_restart
 );
 
@@ -58,9 +45,8 @@ module rtu_slot_state import rtu_pkg::*; (
   logic [127:0] outstanding_q;
   logic [127:0] kind_q;
   logic [127:0] done_q;
+  logic [127:0] started_q;
   logic [127:0] restart_q;
-  logic [127:0] hit_q;
-  logic [3:0] depth_q [128];
 
   // write port decoders
   logic [127:0] init_hit;
@@ -68,7 +54,6 @@ module rtu_slot_state import rtu_pkg::*; (
   logic [127:0] commit_hit;
   logic [127:0] fill_hit;
   logic [127:0] result_hit;
-  logic [127:0] hit_write_hit;
   logic [127:0] done_hit;
 
   rtu_decode init_decode (.valid(init_valid), .slot(init_slot), .onehot(init_hit));
@@ -76,7 +61,6 @@ module rtu_slot_state import rtu_pkg::*; (
   rtu_decode commit_decode (.valid(commit_valid), .slot(commit_slot), .onehot(commit_hit));
   rtu_decode fill_decode (.valid(fill_clear), .slot(fill_slot), .onehot(fill_hit));
   rtu_decode result_decode (.valid(result_valid), .slot(result_slot), .onehot(result_hit));
-  rtu_decode hit_decode (.valid(hit_valid), .slot(hit_slot), .onehot(hit_write_hit));
   rtu_decode done_decode (.valid(done_clear), .slot(done_slot), .onehot(done_hit));
 
   // control bits
@@ -86,35 +70,27 @@ module rtu_slot_state import rtu_pkg::*; (
       outstanding_q <= '0;
       done_q <= '0;
     end else begin
-      ready_q <= (ready_q & ~pop_hit) | init_hit | (result_set_ready ? result_hit : '0)
-                 | (hit_set_done ? '0 : hit_write_hit);
+      ready_q <= (ready_q & ~pop_hit) | init_hit | (result_set_done ? '0 : result_hit);
       outstanding_q <= (outstanding_q & ~fill_hit) | commit_hit;
-      done_q <= (done_q & ~done_hit) | (result_set_done ? result_hit : '0) | (hit_set_done ? hit_write_hit : '0);
+      done_q <= (done_q & ~done_hit) | (result_set_done ? result_hit : '0);
     end
   end
 
-  // mode, flags and depth, set up by the intake write
+  // fetch kind, started and restarted flags
   always_ff @(posedge clk) begin
+    started_q <= (started_q & ~init_hit) | commit_hit;
     restart_q <= (restart_q & ~init_hit) | (result_set_restart ? result_hit : '0);
-    hit_q <= (hit_q & ~init_hit) | hit_write_hit;
     for (int s = 0; s < 128; s++) begin
       if (commit_hit[s]) kind_q[s] <= commit_kind;
-      if (init_hit[s]) depth_q[s] <= 4'd0;
-      else if (commit_hit[s]) depth_q[s] <= commit_depth;
-      else if (result_hit[s] && result_depth_write) depth_q[s] <= result_new_depth;
     end
   end
 
   // read ports
   assign ready_vector = ready_q;
   assign done_vector = done_q;
-  assign pop_depth = depth_q[pop_read_slot];
-  assign pop_restart = restart_q[pop_read_slot];
+  assign pop_fresh = !started_q[pop_read_slot];
   assign fill_outstanding = outstanding_q[fill_slot];
   assign fill_kind = kind_q[fill_slot];
-  assign result_depth = depth_q[result_slot];
-  assign result_restart = restart_q[result_slot];
-  assign flag_hit = hit_q[flag_slot];
-  assign flag_restart = restart_q[flag_slot];
+  assign flag_restart = restart_q[done_slot];
 
 endmodule

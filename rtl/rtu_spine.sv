@@ -24,14 +24,22 @@ module rtu_spine import rtu_pkg::*; (
     else work_valid <= load ? tile : '0;
   end
 
+  // The beat and sideband are held inverted. Our flops have only an inverted output, so the tile inputs are
+  // then driven straight from the flops, without an inverter on each of the row's 648 wires.
+  logic [511:0] data_n_q;
+  logic [SIDE_HALF-1:0] side_n_q;
+
   always_ff @(posedge clk) begin
     if (load) begin
       work_last <= last;
       work_kind <= kind;
       work_tag <= tag;
-      work_data <= data;
-      work_ray <= side;
+      data_n_q <= ~data;
+      side_n_q <= ~side;
     end
   end
+
+  assign work_data = ~data_n_q;
+  assign work_ray = ~side_n_q;
 
 endmodule

@@ -1,8 +1,9 @@
 // Stack unit of one half: pops, pushes and the restart trail over the half's two stack banks
 // Results take the banks first. A result is read in the cycle it stands at the tiles' outputs and merged and
 // written one cycle later, when the collector register holds it, and the dispatcher's result calendar keeps two
-// results of the row off one bank in adjacent cycles. Pops read a bank in any cycle that the results leave free.
-// A slot is marked ready only as its write is issued, so its next pop can never read a stale word.
+// results of the row off one bank in adjacent cycles. Pops use the cycles that the results leave free. Every
+// result rewrites the word, because the word carries the ray's mode and depth, and a fresh ray's first pop
+// writes the initial word instead of reading one.
 module rtu_stack_unit import rtu_pkg::*; #(
   parameter logic HALF = 1'b0
 ) (
@@ -28,26 +29,17 @@ module rtu_stack_unit import rtu_pkg::*; #(
   output logic pop_valid,
   output logic [6:0] pop_slot,
   output logic [6:0] pop_read_slot,
-  input  logic [3:0] pop_depth,
-  input  logic pop_restart,
+  input  logic pop_fresh,
   output logic commit_valid,
   output logic [6:0] commit_slot,
-  output logic [3:0] commit_depth,
   output logic commit_kind,
-  input  logic [3:0] result_depth,
-  input  logic result_restart,
-  output logic state_write,
-  output logic state_depth_write,
-  output logic [3:0] state_new_depth,
   output logic state_set_restart,
-  output logic state_set_ready,
   output logic state_set_done,
 
   // hit writes
   output logic hit_request,
   output logic [6:0] hit_slot,
   output logic [127:0] hit_data,
-  output logic hit_done,
   input  logic hit_grant,
 
   // fetch queue
@@ -70,19 +62,24 @@ module rtu_stack_unit import rtu_pkg::*; #(
   output logic ev_restart
 );
 
+  // Stored child references are always of kind node or triangle, so bit 30 of each entry repeats the inverse
+  // of bit 31. We keep the mode (1 for restart) in bit 30 of the word and the stack depth in bit 30 of
+  // entries 4 to 7, and a pop never needs the stored bit 30 because the fetch carries address and kind only.
+  localparam int MODE_BIT = 30;
+
+  function automatic int depth_bit(input int k);
+    return 32 * (4 + k) + 30;
+  endfunction
+
   // result decode
   logic [255:0] result_word;
   logic [31:0] child [4];
+  logic restart_mode;
+  logic [3:0] base;
   logic [4:0] depth_sum;
-  logic node_stack;
-  logic node_restart;
-  logic tri_stack;
-  logic tri_restart;
   logic enter_restart;
-  logic push;
-  logic write;
+  logic push_mode;
   logic next_done;
-  logic to_hit;
 
   assign result_word = result_slot[6] ? bank1_rdata : bank0_rdata;
 
@@ -90,28 +87,13 @@ module rtu_stack_unit import rtu_pkg::*; #(
     assign child[i] = result_payload[32*i +: 32];
   end
 
-  assign depth_sum = {1'b0, result_depth} + {2'b0, result_count};
-  assign node_stack = result_kind == KIND_NODE && !result_restart;
-  assign node_restart = result_kind == KIND_NODE && result_restart;
-  assign tri_stack = result_kind == KIND_TRI && !result_restart;
-  assign tri_restart = result_kind == KIND_TRI && result_restart;
-  assign enter_restart = node_stack && depth_sum > 5'(STACK_DEPTH);
-  assign push = node_stack && depth_sum <= 5'(STACK_DEPTH) && result_count != 3'd0;
-  assign write = push || enter_restart || node_restart || tri_restart;
-
-  // push: entries depth to depth + n - 1 take the children, farthest first
-  logic [255:0] push_word;
-
-  always_comb begin
-    for (int j = 0; j < STACK_DEPTH; j++) begin
-      logic [4:0] position;
-      logic [4:0] offset;
-      position = 5'(j);
-      offset = depth_sum - 5'd1 - position;
-      if (position >= {1'b0, result_depth} && position < depth_sum) push_word[32*j +: 32] = child[offset[1:0]];
-      else push_word[32*j +: 32] = result_word[32*j +: 32];
-    end
-  end
+  // a triangle result has a count of zero, so it leaves the stack as a push of nothing
+  assign restart_mode = result_word[MODE_BIT];
+  assign base = {result_word[depth_bit(3)], result_word[depth_bit(2)], result_word[depth_bit(1)],
+                 result_word[depth_bit(0)]} - 4'd1;
+  assign depth_sum = {1'b0, base} + {2'b0, result_count};
+  assign enter_restart = !restart_mode && result_kind == KIND_NODE && depth_sum > 5'(STACK_DEPTH);
+  assign push_mode = !restart_mode && !enter_restart;
 
   // restart trail
   logic [7:0] level;
@@ -120,10 +102,7 @@ module rtu_stack_unit import rtu_pkg::*; #(
   logic [TRAIL_LEVELS-1:0] above_level;
   logic [2:0] finished;
   logic take_child;
-  logic [255:0] node_trail_word;
-  logic [255:0] tri_trail_word;
-  logic [255:0] restart_word;
-
+  logic trail_mode;
   logic [8:0] level_high;
   logic [7:0] level_low;
 
@@ -140,15 +119,10 @@ module rtu_stack_unit import rtu_pkg::*; #(
 
   assign above_level = {level == 8'(TRAIL_LEVELS), at_level[TRAIL_LEVELS-1:1]};
 
-  for (genvar l = 0; l < TRAIL_LEVELS; l++) begin : g_trail
+  for (genvar l = 0; l < TRAIL_LEVELS; l++) begin : g_level
     assign trail[l] = result_word[40 + 3*l +: 3];
     assign at_level[l] = level_high[l / 8] && level_low[l % 8];
-    assign node_trail_word[40 + 3*l +: 3] = at_level[l] ? 3'd0 : above_level[l] ? trail[l] + 3'd1 : trail[l];
-    assign tri_trail_word[40 + 3*l +: 3] = above_level[l] ? trail[l] + 3'd1 : trail[l];
   end
-
-  assign node_trail_word[39:0] = {8'd0, root};
-  assign tri_trail_word[39:0] = {8'd0, root};
 
   always_comb begin
     finished = 3'd0;
@@ -157,25 +131,84 @@ module rtu_stack_unit import rtu_pkg::*; #(
     end
   end
 
-  assign take_child = finished < result_count;
+  assign take_child = restart_mode && result_kind == KIND_NODE && finished < result_count;
+  assign trail_mode = restart_mode && !take_child;
+
+  // Children in entry order: entry j takes rotated[j mod 4], which is child (depth_sum - 1 - j) mod 4, so the
+  // nearest lands on top. In restart mode rotated[0] is the child to descend into.
+  logic [1:0] rotation;
+  logic [31:0] rotated [4];
+
+  assign rotation = restart_mode ? finished[1:0] : depth_sum[1:0] - 2'd1;
+
+  for (genvar m = 0; m < 4; m++) begin : g_rotate
+    assign rotated[m] = child[2'(rotation - 2'(m))];
+  end
+
+  // Every bit of the new word is the old bit, a child bit, or one extra source (root, next level or trail
+  // count plus one), under selects shared by an entry or a trail level. Entries above the new top are left
+  // as whatever the rotation gives.
+  logic [STACK_DEPTH-1:0] keep_entry;
+  logic [STACK_DEPTH-1:0] insert_entry;
+  logic [TRAIL_LEVELS-1:0] trail_keep;
+  logic [TRAIL_LEVELS-1:0] trail_count;
+  logic [2:0] trail_plus [TRAIL_LEVELS];
+  logic root_select;
+  logic [7:0] next_level;
+  logic [255:0] merged;
+  logic [255:0] write_word;
+
+  for (genvar j = 0; j < STACK_DEPTH; j++) begin : g_entry
+    logic above_base;
+
+    assign above_base = 4'(j) >= base;
+    assign keep_entry[j] = push_mode && !above_base;
+    if (j == 0) begin : g_next
+      assign insert_entry[j] = (push_mode && above_base) || take_child;
+    end else begin : g_stack
+      assign insert_entry[j] = push_mode && above_base;
+    end
+  end
+
+  // a finished node clears its level and counts one more at the level above, and a triangle does the same:
+  // its own level is already zero, since levels below the path are cleared as their nodes finish
+  for (genvar l = 0; l < TRAIL_LEVELS; l++) begin : g_trail
+    assign trail_keep[l] = trail_mode && !at_level[l] && !above_level[l];
+    assign trail_count[l] = trail_mode && above_level[l];
+    assign trail_plus[l] = trail[l] + 3'd1;
+  end
+
+  assign root_select = !push_mode && !take_child;
+  assign next_level = level + 8'd1;
+
+  for (genvar b = 0; b < 256; b++) begin : g_bit
+    logic keep;
+    logic extra;
+
+    if (b >= 40) begin : g_trail_bit
+      assign keep = keep_entry[b / 32] || take_child || trail_keep[(b - 40) / 3];
+      assign extra = trail_count[(b - 40) / 3] && trail_plus[(b - 40) / 3][(b - 40) % 3];
+    end else if (b >= 32) begin : g_level_bit
+      assign keep = keep_entry[b / 32];
+      assign extra = take_child && next_level[b - 32];
+    end else begin : g_item_bit
+      assign keep = keep_entry[b / 32];
+      assign extra = root_select && root[b];
+    end
+    assign merged[b] = (keep && result_word[b]) || (insert_entry[b / 32] && rotated[(b / 32) % 4][b % 32]) || extra;
+  end
 
   always_comb begin
-    if (tri_restart) restart_word = tri_trail_word;
-    else if (take_child) restart_word = {result_word[255:40], level + 8'd1, child[finished[1:0]]};
-    else restart_word = node_trail_word;
+    write_word = merged;
+    write_word[MODE_BIT] = !push_mode;
+    if (push_mode) begin
+      for (int k = 0; k < 4; k++) write_word[depth_bit(k)] = depth_sum[k];
+    end
   end
 
   // result outcome
-  assign next_done = (node_stack && !enter_restart && result_count == 3'd0 && result_depth == 4'd0)
-                     || (node_restart && !take_child && level == 8'd0)
-                     || (tri_stack && result_depth == 4'd0);
-  assign to_hit = result_kind == KIND_TRI && result_hit;
-
-  assign state_write = result_valid && !to_hit;
-  assign state_depth_write = push;
-  assign state_new_depth = depth_sum[3:0];
+  assign next_done = push_mode ? depth_sum == 5'd0 : !take_child && result_kind == KIND_NODE && level == 8'd0;
   assign state_set_restart = enter_restart;
-  assign state_set_ready = !next_done;
   assign state_set_done = next_done;
   assign ev_restart = result_valid && enter_restart;
 
@@ -183,7 +216,7 @@ module rtu_stack_unit import rtu_pkg::*; #(
   logic hit_valid_q;
   logic hit_load;
 
-  assign hit_load = result_valid && to_hit;
+  assign hit_load = result_valid && result_kind == KIND_TRI && result_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) hit_valid_q <= 1'b0;
@@ -194,7 +227,6 @@ module rtu_stack_unit import rtu_pkg::*; #(
     if (hit_load) begin
       hit_slot <= result_slot;
       hit_data <= result_payload;
-      hit_done <= tri_stack && result_depth == 4'd0;
     end
   end
 
@@ -206,8 +238,7 @@ module rtu_stack_unit import rtu_pkg::*; #(
   logic p1_go;
   logic p2_valid_q;
   logic [6:0] p2_slot_q;
-  logic [3:0] p2_depth_q;
-  logic p2_restart_q;
+  logic p2_fresh_q;
   logic [1:0] result_read;
   logic [1:0] result_hold;
   logic [1:0] bank_free_next;
@@ -250,64 +281,81 @@ module rtu_stack_unit import rtu_pkg::*; #(
     if (p0_go) p1_slot_q <= ready_index;
     if (p1_go) begin
       p2_slot_q <= p1_slot_q;
-      p2_depth_q <= pop_depth;
-      p2_restart_q <= pop_restart;
+      p2_fresh_q <= pop_fresh;
     end
   end
 
   assign pop_read_slot = p1_slot_q;
 
-  // pop result: the root for a new ray, the next item in restart mode, else the top entry
-  logic [255:0] pop_word;
-  logic pop_fresh;
+  // pop result: the root for a fresh ray, the next item in restart mode, else the top entry
+  logic pop_restart;
+  logic [3:0] pop_depth;
   logic [2:0] top_index;
+  logic [1:0][7:0] entry_select;
+  logic [31:0] pop_entry;
   logic [31:0] pop_item;
 
-  assign pop_word = p2_slot_q[6] ? bank1_rdata : bank0_rdata;
-  assign pop_fresh = !p2_restart_q && p2_depth_q == 4'd0;
-  assign top_index = 3'(p2_depth_q - 4'd1);
-
-  always_comb begin
-    if (pop_fresh) pop_item = root;
-    else if (p2_restart_q) pop_item = pop_word[31:0];
-    else pop_item = pop_word[32*top_index +: 32];
+  assign pop_restart = p2_slot_q[6] ? bank1_rdata[MODE_BIT] : bank0_rdata[MODE_BIT];
+  for (genvar k = 0; k < 4; k++) begin : g_pop_depth
+    assign pop_depth[k] = p2_slot_q[6] ? bank1_rdata[depth_bit(k)] : bank0_rdata[depth_bit(k)];
   end
+  assign top_index = pop_restart ? 3'd0 : 3'(pop_depth - 4'd1);
+
+  // one-hot select over both banks' entries
+  always_comb begin
+    for (int j = 0; j < STACK_DEPTH; j++) begin
+      entry_select[0][j] = !p2_slot_q[6] && top_index == 3'(j);
+      entry_select[1][j] = p2_slot_q[6] && top_index == 3'(j);
+    end
+    pop_entry = '0;
+    for (int j = 0; j < STACK_DEPTH; j++) begin
+      pop_entry = pop_entry | ({32{entry_select[0][j]}} & bank0_rdata[32*j +: 32])
+                  | ({32{entry_select[1][j]}} & bank1_rdata[32*j +: 32]);
+    end
+  end
+
+  assign pop_item = p2_fresh_q ? root : pop_entry;
 
   assign fetch_push = p2_valid_q;
   assign fetch_entry = {pop_item[31], pop_item[29:0], HALF, p2_slot_q};
   assign commit_valid = p2_valid_q;
   assign commit_slot = p2_slot_q;
-  assign commit_depth = (pop_fresh || p2_restart_q) ? p2_depth_q : p2_depth_q - 4'd1;
   assign commit_kind = pop_item[31];
 
   // bank ports
-  logic [255:0] write_word;
-  logic [1:0] result_write;
-  logic [1:0] pop_read;
+  logic [1:0] pop_access;
+  logic [1:0][255:0] bank_wdata;
 
-  always_comb begin
-    if (push) write_word = push_word;
-    else if (enter_restart) write_word = {216'd0, 8'd0, root};
-    else write_word = restart_word;
+  assign pop_access[0] = p1_go && !p1_slot_q[6];
+  assign pop_access[1] = p1_go && p1_slot_q[6];
+
+  // a fresh ray's first word: stack mode, depth 1 (the root, which its pop takes without reading)
+  for (genvar b = 0; b < 2; b++) begin : g_bank_data
+    always_comb begin
+      bank_wdata[b] = write_word;
+      if (!result_hold[b]) begin
+        bank_wdata[b][MODE_BIT] = 1'b0;
+        for (int k = 0; k < 4; k++) bank_wdata[b][depth_bit(k)] = k == 0;
+      end
+    end
   end
 
-  assign result_write[0] = result_valid && write && !result_slot[6];
-  assign result_write[1] = result_valid && write && result_slot[6];
-  assign pop_read[0] = p1_go && !p1_slot_q[6];
-  assign pop_read[1] = p1_go && p1_slot_q[6];
-
-  assign bank0_ce = result_read[0] || result_write[0] || pop_read[0];
-  assign bank0_we = result_write[0];
-  assign bank0_addr = result_write[0] ? result_slot[5:0] : result_read[0] ? arrive_slot[5:0] : p1_slot_q[5:0];
-  assign bank0_wdata = write_word;
-  assign bank1_ce = result_read[1] || result_write[1] || pop_read[1];
-  assign bank1_we = result_write[1];
-  assign bank1_addr = result_write[1] ? result_slot[5:0] : result_read[1] ? arrive_slot[5:0] : p1_slot_q[5:0];
-  assign bank1_wdata = write_word;
+  assign bank0_ce = result_read[0] || result_hold[0] || pop_access[0];
+  assign bank0_we = result_hold[0] || (pop_access[0] && pop_fresh);
+  assign bank0_addr = result_hold[0] ? result_slot[5:0] : result_read[0] ? arrive_slot[5:0] : p1_slot_q[5:0];
+  assign bank0_wdata = bank_wdata[0];
+  assign bank1_ce = result_read[1] || result_hold[1] || pop_access[1];
+  assign bank1_we = result_hold[1] || (pop_access[1] && pop_fresh);
+  assign bank1_addr = result_hold[1] ? result_slot[5:0] : result_read[1] ? arrive_slot[5:0] : p1_slot_q[5:0];
+  assign bank1_wdata = bank_wdata[1];
 
   // the calendar keeps a result read off the bank that the previous result writes
-  assert property (@(posedge clk) disable iff (!rst_n) !(result_read[0] && result_write[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(result_read[1] && result_write[1]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(result_read[0] && result_hold[0]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(result_read[1] && result_hold[1]));
+
+  // a stack-mode word is never empty when popped, and a push never passes the stack depth
+  assert property (@(posedge clk) disable iff (!rst_n) p2_valid_q && !p2_fresh_q && !pop_restart |-> pop_depth != 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) result_valid && push_mode |-> depth_sum <= 5'(STACK_DEPTH));
 
   // the hit write request is served within two cycles, so a second one never finds it full
   assert property (@(posedge clk) disable iff (!rst_n) !(hit_load && hit_valid_q && !hit_grant));

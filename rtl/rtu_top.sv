@@ -120,33 +120,23 @@ module rtu_top import rtu_pkg::*; (
   logic [1:0] pop_valid;
   logic [1:0][6:0] pop_slot;
   logic [1:0][6:0] pop_read_slot;
-  logic [1:0][3:0] pop_depth;
-  logic [1:0] pop_restart;
+  logic [1:0] pop_fresh;
   logic [1:0] commit_valid;
   logic [1:0][6:0] commit_slot;
-  logic [1:0][3:0] commit_depth;
   logic [1:0] commit_kind;
   logic [1:0][6:0] check_slot;
   logic [1:0] check_outstanding;
   logic [1:0] check_kind;
   logic [1:0] check_clear;
-  logic [1:0][3:0] result_depth;
-  logic [1:0] result_restart;
-  logic [1:0] state_write;
-  logic [1:0] state_depth_write;
-  logic [1:0][3:0] state_new_depth;
   logic [1:0] state_set_restart;
-  logic [1:0] state_set_ready;
   logic [1:0] state_set_done;
   logic [1:0] hit_request;
   logic [1:0][6:0] hit_slot;
   logic [1:0][127:0] hit_write_data;
-  logic [1:0] hit_done;
   logic [1:0] hit_grant;
   logic [1:0][127:0] done_vector;
   logic done_clear;
   logic [7:0] done_slot;
-  logic [1:0] flag_hit;
   logic [1:0] flag_restart;
   logic [1:0][2:0] fetch_free;
   logic [1:0] fetch_push;
@@ -219,18 +209,14 @@ module rtu_top import rtu_pkg::*; (
       .clk(clk), .rst_n(core_rst_n),
       .init_valid(init_valid[h]), .init_slot(write_slot[6:0]),
       .ready_vector(ready_vector[h]), .pop_valid(pop_valid[h]), .pop_slot(pop_slot[h]),
-      .pop_read_slot(pop_read_slot[h]), .pop_depth(pop_depth[h]), .pop_restart(pop_restart[h]),
-      .commit_valid(commit_valid[h]), .commit_slot(commit_slot[h]), .commit_depth(commit_depth[h]),
-      .commit_kind(commit_kind[h]),
+      .pop_read_slot(pop_read_slot[h]), .pop_fresh(pop_fresh[h]),
+      .commit_valid(commit_valid[h]), .commit_slot(commit_slot[h]), .commit_kind(commit_kind[h]),
       .fill_slot(check_slot[h]), .fill_outstanding(check_outstanding[h]), .fill_kind(check_kind[h]),
       .fill_clear(check_clear[h]),
-      .result_slot(result_slot[h]), .result_depth(result_depth[h]), .result_restart(result_restart[h]),
-      .result_valid(state_write[h]), .result_depth_write(state_depth_write[h]),
-      .result_new_depth(state_new_depth[h]), .result_set_restart(state_set_restart[h]),
-      .result_set_ready(state_set_ready[h]), .result_set_done(state_set_done[h]),
-      .hit_valid(hit_grant[h]), .hit_slot(hit_slot[h]), .hit_set_done(hit_done[h]),
+      .result_valid(result_valid[h]), .result_slot(result_slot[h]),
+      .result_set_restart(state_set_restart[h]), .result_set_done(state_set_done[h]),
       .done_vector(done_vector[h]), .done_clear(done_clear && done_slot[7] == 1'(h)), .done_slot(done_slot[6:0]),
-      .flag_slot(done_slot[6:0]), .flag_hit(flag_hit[h]), .flag_restart(flag_restart[h])
+      .flag_restart(flag_restart[h])
     );
 
     rtu_stack_unit #(.HALF(1'(h))) stack_unit (
@@ -240,14 +226,10 @@ module rtu_top import rtu_pkg::*; (
       .result_valid(result_valid[h]), .result_kind(result_kind[h]), .result_slot(result_slot[h]),
       .result_count(result_count[h]), .result_hit(result_hit[h]), .result_payload(result_payload[h]),
       .ready_vector(ready_vector[h]), .pop_valid(pop_valid[h]), .pop_slot(pop_slot[h]),
-      .pop_read_slot(pop_read_slot[h]), .pop_depth(pop_depth[h]), .pop_restart(pop_restart[h]),
-      .commit_valid(commit_valid[h]), .commit_slot(commit_slot[h]), .commit_depth(commit_depth[h]),
-      .commit_kind(commit_kind[h]),
-      .result_depth(result_depth[h]), .result_restart(result_restart[h]),
-      .state_write(state_write[h]), .state_depth_write(state_depth_write[h]),
-      .state_new_depth(state_new_depth[h]), .state_set_restart(state_set_restart[h]),
-      .state_set_ready(state_set_ready[h]), .state_set_done(state_set_done[h]),
-      .hit_request(hit_request[h]), .hit_slot(hit_slot[h]), .hit_data(hit_write_data[h]), .hit_done(hit_done[h]),
+      .pop_read_slot(pop_read_slot[h]), .pop_fresh(pop_fresh[h]),
+      .commit_valid(commit_valid[h]), .commit_slot(commit_slot[h]), .commit_kind(commit_kind[h]),
+      .state_set_restart(state_set_restart[h]), .state_set_done(state_set_done[h]),
+      .hit_request(hit_request[h]), .hit_slot(hit_slot[h]), .hit_data(hit_write_data[h]),
       .hit_grant(hit_grant[h]),
       .fetch_free(fetch_free[h]), .fetch_push(fetch_push[h]), .fetch_entry(fetch_entry[h]),
       .bank0_ce(stack_ce[2*h]), .bank0_we(stack_we[2*h]), .bank0_addr(stack_addr[2*h]),
@@ -364,7 +346,7 @@ module rtu_top import rtu_pkg::*; (
   rtu_hit_path hit_path (
     .clk(clk), .rst_n(core_rst_n), .pin_rst_n(rst_n),
     .done_vector(done_vector), .done_clear(done_clear), .done_slot(done_slot),
-    .flag_hit(flag_hit[done_slot[7]]), .flag_restart(flag_restart[done_slot[7]]),
+    .flag_restart(flag_restart[done_slot[7]]),
     .comp_request(comp_request), .comp_slot(comp_slot), .comp_grant(comp_grant),
     .record_valid(record_valid), .record_data(record_data),
     .hit_valid(hit_valid), .hit_ready(hit_ready), .hit_data(hit_data),
