@@ -242,7 +242,8 @@ Port                   Dir   Width  Meaning
 ``tri_prim``           out   32     primitive id
 =====================  ====  =====  =========================================
 
-The top may send a node only at least ``NODE_INTERVAL`` cycles after the
+Every result field reads zero while its valid is low, including during
+reset. The top may send a node only at least ``NODE_INTERVAL`` cycles after the
 tile's previous node, and a triangle exactly ``TRI_INTERVAL`` cycles after
 the previous triangle or at least ``TRI_GAP`` cycles after it. The two beats
 of one item come on consecutive cycles, and a node and a triangle may

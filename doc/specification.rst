@@ -337,7 +337,8 @@ Input stage
   which its beat 0 stands at the tile's ports.
 
 Node engine
-  The per-node terms take the first cycles after beat 1. The two plane
+  The per-node terms start from beat 0 (the x axis needs only beat 0's
+  fields) and take the first cycles after beat 1. The two plane
   evaluators then take one child and axis a cycle (near and far plane
   together), 12 cycles a node, and a compare-and-sort stage follows.
   ``node_valid`` stands at the tile's output for one cycle exactly

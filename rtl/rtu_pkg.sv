@@ -14,7 +14,7 @@ package rtu_pkg;
   localparam int NODE_LATENCY = 28;
   localparam int TRI_INTERVAL = 48;
   localparam int TRI_GAP = 60;
-  localparam int TRI_LATENCY = 60;
+  localparam int TRI_LATENCY = 65;
 
   // item kinds, as in work_kind and the tag's top bit
   localparam logic KIND_NODE = 1'b0;
