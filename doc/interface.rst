@@ -112,8 +112,9 @@ Offset   Name                   Acc   Reset    Meaning
 0x1c     ``TRI_ITEMS``          RO    0        triangle items dispatched
 0x20     ``RESTARTS``           RO    0        entries into restart mode
 0x24     ``FILL_DISCARDS``      RO    0        fills discarded
-0x28     ``FILL_STALLS``        RO    0        cycles in which a fill port had
-                                               valid high and ready low
+0x28     ``FILL_STALLS``        RO    0        port-cycles with valid high and
+                                               ready low (both ports stalled in
+                                               one cycle count 2)
 =======  =====================  ====  =======  ==================================
 
 Counters are 32 bits and wrap. ``idle`` is 1 when no ray is in flight, no
