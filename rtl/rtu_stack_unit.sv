@@ -207,7 +207,9 @@ module rtu_stack_unit import rtu_pkg::*; #(
   end
 
   // result outcome
-  assign next_done = push_mode ? depth_sum == 5'd0 : !take_child && result_kind == KIND_NODE && level == 8'd0;
+  // A ray entering restart mode still has a stack word, whose bits 39:32 are part of entry 1 and not a level,
+  // so only a ray already in restart mode can finish at level 0.
+  assign next_done = push_mode ? depth_sum == 5'd0 : trail_mode && result_kind == KIND_NODE && level == 8'd0;
   assign state_set_restart = enter_restart;
   assign state_set_done = next_done;
   assign ev_restart = result_valid && enter_restart;
