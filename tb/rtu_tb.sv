@@ -1,0 +1,1562 @@
+// Self-checking top-level testbench of rtu_top
+module rtu_tb;
+
+  // register map
+  localparam logic [7:0] ADDR_CTRL = 8'h00;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_BVH_ROOT = 8'h08;
+  localparam logic [7:0] ADDR_BVH_ROOT_ACTIVE = 8'h0c;
+  localparam logic [7:0] ADDR_RAYS_IN = 8'h10;
+  localparam logic [7:0] ADDR_HITS_OUT = 8'h14;
+  localparam logic [7:0] ADDR_NODE_ITEMS = 8'h18;
+  localparam logic [7:0] ADDR_TRI_ITEMS = 8'h1c;
+  localparam logic [7:0] ADDR_RESTARTS = 8'h20;
+  localparam logic [7:0] ADDR_FILL_DISCARDS = 8'h24;
+  localparam logic [7:0] ADDR_FILL_STALLS = 8'h28;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // AXI master commands and outcomes
+  localparam int READ = 1;
+  localparam int WRITE = 2;
+  localparam int WRITE_READ = 3;
+  localparam int FINISHED = 1;
+  localparam int DROPPED = 2;
+  localparam int RING = 256;
+
+  // AXI timing in clk cycles, from valid to transfer and from transfer to response
+  localparam int AXI_TAKE = 6;
+  localparam int AXI_ANSWER = 4;
+
+  // reset kinds of the sweep
+  localparam int CORE_ONLY = 0;
+  localparam int BOTH = 1;
+  localparam int AXI_ONLY = 2;
+
+  localparam int MAX_RAYS = 16384;
+  localparam int SLOTS = 256;
+  localparam int SCAN_CHAINS = 16;
+  localparam int REPORT_LIMIT = 30;
+  localparam int STALL_LIMIT = 5000;
+
+  // clocks
+  logic        clk = 1'b0;
+  logic        axi_clk = 1'b0;
+  int unsigned cycle = 0;
+  real         period_ns = 1.25;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      // axi_clk is clk divided by two, with rising edges aligned
+      /* verilator lint_off ZERODLY */
+      #(period_ns * 0.5 * 1ns);
+      cycle = cycle + 1;
+      axi_clk = !axi_clk;
+      clk = 1'b1;
+      #(period_ns * 0.5 * 1ns);
+      /* verilator lint_on ZERODLY */
+      clk = 1'b0;
+    end
+  end
+
+  // resets, asserted from time zero
+  logic core_reset_request = 1'b1;
+  logic axi_reset_request = 1'b1;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  always @(posedge clk) begin
+    rst_n <= !core_reset_request;
+    if (axi_clk)
+      axi_rst_n <= !axi_reset_request;
+  end
+
+  // design ports
+  logic                   ray_valid = 1'b0;
+  logic                   ray_ready;
+  logic [511:0]           ray_data = '0;
+  logic                   fetch0_valid;
+  logic                   fetch0_ready;
+  logic [29:0]            fetch0_addr;
+  logic [8:0]             fetch0_tag;
+  logic                   fill0_valid;
+  logic                   fill0_ready;
+  logic [511:0]           fill0_data;
+  logic [8:0]             fill0_tag;
+  logic                   fill0_last;
+  logic                   fetch1_valid;
+  logic                   fetch1_ready;
+  logic [29:0]            fetch1_addr;
+  logic [8:0]             fetch1_tag;
+  logic                   fill1_valid;
+  logic                   fill1_ready;
+  logic [511:0]           fill1_data;
+  logic [8:0]             fill1_tag;
+  logic                   fill1_last;
+  logic                   hit_valid;
+  logic                   hit_ready = 1'b0;
+  logic [255:0]           hit_data;
+  logic                   axi_awvalid;
+  logic                   axi_awready;
+  logic [7:0]             axi_awaddr;
+  logic                   axi_wvalid;
+  logic                   axi_wready;
+  logic [31:0]            axi_wdata;
+  logic [3:0]             axi_wstrb;
+  logic                   axi_bvalid;
+  logic                   axi_bready;
+  logic [1:0]             axi_bresp;
+  logic                   axi_arvalid;
+  logic                   axi_arready;
+  logic [7:0]             axi_araddr;
+  logic                   axi_rvalid;
+  logic                   axi_rready;
+  logic [31:0]            axi_rdata;
+  logic [1:0]             axi_rresp;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  rtu_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ray_valid    (ray_valid),
+    .ray_ready    (ray_ready),
+    .ray_data     (ray_data),
+    .fetch0_valid (fetch0_valid),
+    .fetch0_ready (fetch0_ready),
+    .fetch0_addr  (fetch0_addr),
+    .fetch0_tag   (fetch0_tag),
+    .fill0_valid  (fill0_valid),
+    .fill0_ready  (fill0_ready),
+    .fill0_data   (fill0_data),
+    .fill0_tag    (fill0_tag),
+    .fill0_last   (fill0_last),
+    .fetch1_valid (fetch1_valid),
+    .fetch1_ready (fetch1_ready),
+    .fetch1_addr  (fetch1_addr),
+    .fetch1_tag   (fetch1_tag),
+    .fill1_valid  (fill1_valid),
+    .fill1_ready  (fill1_ready),
+    .fill1_data   (fill1_data),
+    .fill1_tag    (fill1_tag),
+    .fill1_last   (fill1_last),
+    .hit_valid    (hit_valid),
+    .hit_ready    (hit_ready),
+    .hit_data     (hit_data),
+    .axi_clk      (axi_clk),
+    .axi_rst_n    (axi_rst_n),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awaddr   (axi_awaddr),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bresp    (axi_bresp),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // case data
+  string       test_name;
+  string       case_name;
+  logic [31:0] info [0:15];
+  logic [511:0] ray_words [0:MAX_RAYS-1];
+  logic [255:0] expect_a [0:MAX_RAYS-1];
+  logic [255:0] expect_b [0:MAX_RAYS-1];
+  int          tag_index [0:65535];
+  int          ray_count = 0;
+  int          must_hit_expected = 0;
+  logic [13:0] line_base = '0;
+  logic [31:0] root_a = '0;
+  logic [31:0] root_b = '0;
+
+  // settings written by the sequence between edges
+  logic        monitor_armed = 1'b1;
+  int          l0_latency = 12;
+  logic        l0_stall = 1'b0;
+  logic        l0_stale = 1'b0;
+  int          l0_decoys = 0;
+  logic        axi_random_ready = 1'b0;
+  logic        axi_hold_response = 1'b0;
+  logic        ray_hold = 1'b0;
+  logic        ray_gaps = 1'b0;
+  int          ray_interval = 0;
+  logic        hit_backpressure = 1'b0;
+  logic        use_root_b = 1'b0;
+  int          window_mode = 0;
+  logic        expect_ready_low = 1'b0;
+  logic        quiet_ports = 1'b0;
+  logic        root_watch = 1'b0;
+  int unsigned root_watch_from = 0;
+  int          send_list [0:4*MAX_RAYS-1];
+  int          send_count = 0;
+  int          issued = 0;
+  int          seq_errors = 0;
+  int          seq_checks = 0;
+  int unsigned watchdog_limit = 200000;
+
+  // L0 models
+  logic        window_active = 1'b0;
+  int          north_nodes;
+  int          north_triangles;
+  int          north_window_items;
+  int          north_window_triangles;
+  int          north_fetches;
+  int          north_stale_items;
+  int          north_stale_offers;
+  int          north_stale_wait;
+  int          north_decoys;
+  int          north_reordered;
+  int          north_gaps;
+  int          north_pending;
+  int          north_checks;
+  int          north_errors;
+  int unsigned north_activity;
+  int          south_nodes;
+  int          south_triangles;
+  int          south_window_items;
+  int          south_window_triangles;
+  int          south_fetches;
+  int          south_stale_items;
+  int          south_stale_offers;
+  int          south_stale_wait;
+  int          south_decoys;
+  int          south_reordered;
+  int          south_gaps;
+  int          south_pending;
+  int          south_checks;
+  int          south_errors;
+  int unsigned south_activity;
+
+  rtu_tb_l0 north (
+    .clk              (clk),
+    .port_number      (0),
+    .cycle            (cycle),
+    .rst_n            (rst_n),
+    .reset_request    (core_reset_request),
+    .line_base        (line_base),
+    .root_a           (root_a),
+    .root_b           (root_b),
+    .latency          (l0_latency),
+    .stall_mode       (l0_stall),
+    .stale_enable     (l0_stale),
+    .decoy_limit      (l0_decoys),
+    .window           (window_active),
+    .fetch_valid      (fetch0_valid),
+    .fetch_ready      (fetch0_ready),
+    .fetch_addr       (fetch0_addr),
+    .fetch_tag        (fetch0_tag),
+    .fill_valid       (fill0_valid),
+    .fill_ready       (fill0_ready),
+    .fill_data        (fill0_data),
+    .fill_tag         (fill0_tag),
+    .fill_last        (fill0_last),
+    .node_items       (north_nodes),
+    .triangle_items   (north_triangles),
+    .window_items     (north_window_items),
+    .window_triangles (north_window_triangles),
+    .fetches          (north_fetches),
+    .stale_items      (north_stale_items),
+    .stale_offers     (north_stale_offers),
+    .stale_wait       (north_stale_wait),
+    .decoys           (north_decoys),
+    .reordered        (north_reordered),
+    .gaps             (north_gaps),
+    .pending          (north_pending),
+    .checks           (north_checks),
+    .errors           (north_errors),
+    .last_activity    (north_activity)
+  );
+
+  rtu_tb_l0 south (
+    .clk              (clk),
+    .port_number      (1),
+    .cycle            (cycle),
+    .rst_n            (rst_n),
+    .reset_request    (core_reset_request),
+    .line_base        (line_base),
+    .root_a           (root_a),
+    .root_b           (root_b),
+    .latency          (l0_latency),
+    .stall_mode       (l0_stall),
+    .stale_enable     (l0_stale),
+    .decoy_limit      (l0_decoys),
+    .window           (window_active),
+    .fetch_valid      (fetch1_valid),
+    .fetch_ready      (fetch1_ready),
+    .fetch_addr       (fetch1_addr),
+    .fetch_tag        (fetch1_tag),
+    .fill_valid       (fill1_valid),
+    .fill_ready       (fill1_ready),
+    .fill_data        (fill1_data),
+    .fill_tag         (fill1_tag),
+    .fill_last        (fill1_last),
+    .node_items       (south_nodes),
+    .triangle_items   (south_triangles),
+    .window_items     (south_window_items),
+    .window_triangles (south_window_triangles),
+    .fetches          (south_fetches),
+    .stale_items      (south_stale_items),
+    .stale_offers     (south_stale_offers),
+    .stale_wait       (south_stale_wait),
+    .decoys           (south_decoys),
+    .reordered        (south_reordered),
+    .gaps             (south_gaps),
+    .pending          (south_pending),
+    .checks           (south_checks),
+    .errors           (south_errors),
+    .last_activity    (south_activity)
+  );
+
+  // port checks
+  int   fill_stalls;
+  int   boundary_stalls;
+  int   both_first_beats;
+  int   write_responses;
+  int   read_responses;
+  logic write_pending;
+  logic read_pending;
+  int   monitor_checks;
+  int   monitor_errors;
+
+  rtu_tb_monitor monitor (
+    .clk              (clk),
+    .axi_clk          (axi_clk),
+    .cycle            (cycle),
+    .armed            (monitor_armed),
+    .rst_n            (rst_n),
+    .axi_rst_n        (axi_rst_n),
+    .ray_ready        (ray_ready),
+    .fetch0_valid     (fetch0_valid),
+    .fetch0_ready     (fetch0_ready),
+    .fetch0_addr      (fetch0_addr),
+    .fetch0_tag       (fetch0_tag),
+    .fetch1_valid     (fetch1_valid),
+    .fetch1_ready     (fetch1_ready),
+    .fetch1_addr      (fetch1_addr),
+    .fetch1_tag       (fetch1_tag),
+    .fill0_valid      (fill0_valid),
+    .fill0_ready      (fill0_ready),
+    .fill0_last       (fill0_last),
+    .fill1_valid      (fill1_valid),
+    .fill1_ready      (fill1_ready),
+    .fill1_last       (fill1_last),
+    .hit_valid        (hit_valid),
+    .hit_ready        (hit_ready),
+    .hit_data         (hit_data),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .fill_stalls      (fill_stalls),
+    .boundary_stalls  (boundary_stalls),
+    .both_first_beats (both_first_beats),
+    .write_responses  (write_responses),
+    .read_responses   (read_responses),
+    .write_pending    (write_pending),
+    .read_pending     (read_pending),
+    .checks           (monitor_checks),
+    .errors           (monitor_errors)
+  );
+
+  // register master
+  int   axi_done;
+  logic axi_taken;
+
+  rtu_tb_axi register_master (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .cycle         (cycle),
+    .axi_rst_n     (axi_rst_n),
+    .reset_request (axi_reset_request),
+    .random_ready  (axi_random_ready),
+    .hold_response (axi_hold_response),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .issued        (issued),
+    .done          (axi_done),
+    .taken         (axi_taken)
+  );
+
+  // ray and hit ports
+
+  byte         ray_state [0:MAX_RAYS-1];
+  logic        ray_under_b [0:MAX_RAYS-1];
+  int          send_position = 0;
+  logic        offering = 1'b0;
+  int          offer_index = 0;
+  int unsigned next_offer_cycle = 0;
+  int          in_flight = 0;
+  int          in_flight_a = 0;
+  int          rays_in = 0;
+  int          hits_out = 0;
+  int          accepted_total = 0;
+  int          returned_total = 0;
+  int          restarted_records = 0;
+  int          must_hit_seen = 0;
+  int          must_hit_checked = 0;
+  int unsigned last_progress = 0;
+  int unsigned window_start = 0;
+  int unsigned window_end = 0;
+  int unsigned window_cycles = 0;
+  logic        window_done = 1'b0;
+  logic        previous_rst = 1'b0;
+  logic        previous_ray_ready = 1'b0;
+  int unsigned reset_first_low = 0;
+  int unsigned reset_last_low = 0;
+  int          sb_checks = 0;
+  int          sb_errors = 0;
+
+  function automatic void sb_report(input string text);
+    sb_errors++;
+    if (sb_errors <= REPORT_LIMIT)
+      $display("ERROR: cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void fatal(input string text);
+    $display("ERROR: cycle %0d: %s", cycle, text);
+    $display("BENCH FAIL: %s", text);
+    $finish;
+  endfunction
+
+  function automatic string describe_record(input logic [255:0] record);
+    return $sformatf("t %h prim %h u %h v %h tag %h hit %b restarted %b upper %h",
+                     record[31:0], record[63:32], record[95:64], record[127:96], record[143:128],
+                     record[144], record[145], record[255:146]);
+  endfunction
+
+  function automatic void take_record(input logic [255:0] record);
+    int            index;
+    logic [255:0]  expected;
+
+    sb_checks++;
+    index = tag_index[record[143:128]];
+    if (index < 0) begin
+      sb_report($sformatf("hit record with a tag no ray carries: %s", describe_record(record)));
+      return;
+    end
+    if (ray_state[index] == 8'd2) begin
+      sb_report($sformatf("second hit record for ray %0d (tag %h)", index, record[143:128]));
+      return;
+    end
+    if (ray_state[index] != 8'd1) begin
+      sb_report($sformatf("hit record for ray %0d (tag %h), which was never taken or was dropped by a reset", index, record[143:128]));
+      return;
+    end
+    expected = ray_under_b[index] ? expect_b[index] : expect_a[index];
+    if (record !== expected)
+      sb_report($sformatf("ray %0d (tag %h, root %s) got %s, expected %s", index, record[143:128],
+                          ray_under_b[index] ? "B" : "A", describe_record(record), describe_record(expected)));
+    ray_state[index] = 8'd2;
+    in_flight--;
+    if (!ray_under_b[index])
+      in_flight_a--;
+    hits_out++;
+    returned_total++;
+    if (record[145])
+      restarted_records++;
+    if (expected[144]) begin
+      must_hit_checked++;
+      if (record[144])
+        must_hit_seen++;
+    end
+    last_progress = cycle;
+  endfunction
+
+  function automatic void accept_ray();
+    if (ray_state[offer_index] == 8'd1)
+      sb_report($sformatf("ray %0d taken while already in flight", offer_index));
+    if (expect_ready_low)
+      sb_report($sformatf("ray %0d taken while CTRL.enable is 0", offer_index));
+    if (root_watch && in_flight_a > 0)
+      sb_report($sformatf("ray %0d taken while %0d rays of the old root are in flight", offer_index, in_flight_a));
+    ray_state[offer_index] = 8'd1;
+    ray_under_b[offer_index] = use_root_b;
+    in_flight++;
+    if (!use_root_b)
+      in_flight_a++;
+    rays_in++;
+    accepted_total++;
+    last_progress = cycle;
+    next_offer_cycle = cycle + ray_interval;
+    offering = 1'b0;
+  endfunction
+
+  // a core reset drops every ray in flight
+  function automatic void drop_in_flight();
+    for (int i = 0; i < ray_count; i++)
+      if (ray_state[i] == 8'd1)
+        ray_state[i] = 8'd0;
+    in_flight = 0;
+    in_flight_a = 0;
+    rays_in = 0;
+    hits_out = 0;
+    restarted_records = 0;
+    must_hit_seen = 0;
+    must_hit_checked = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    int unsigned activity;
+
+    // These use the state before this edge's handshakes, which is what the unit's registered ready saw.
+    if (rst_n && previous_rst) begin
+      sb_checks++;
+      if (ray_ready && previous_ray_ready)
+        sb_report("ray_ready high in two cycles running");
+      if (in_flight >= SLOTS && ray_ready) begin
+        sb_checks++;
+        sb_report($sformatf("ray_ready high with all %0d slots busy", in_flight));
+      end
+      if (expect_ready_low && ray_ready) begin
+        sb_checks++;
+        sb_report("ray_ready high while CTRL.enable is 0");
+      end
+      if (root_watch && cycle >= root_watch_from && in_flight_a > 0 && ray_ready) begin
+        sb_checks++;
+        sb_report($sformatf("ray_ready high while %0d rays of the old root are in flight", in_flight_a));
+      end
+      if (quiet_ports && (fetch0_valid || fetch1_valid || hit_valid)) begin
+        sb_checks++;
+        sb_report($sformatf("activity with no rays: fetch0_valid %b fetch1_valid %b hit_valid %b", fetch0_valid, fetch1_valid, hit_valid));
+      end
+    end
+
+    if (hit_valid && hit_ready && rst_n)
+      take_record(hit_data);
+    if (offering && ray_valid && ray_ready && rst_n)
+      accept_ray();
+
+    if (!rst_n) begin
+      if (previous_rst) begin
+        reset_first_low = cycle;
+        drop_in_flight();
+      end
+      reset_last_low = cycle;
+    end
+    previous_rst = rst_n;
+    previous_ray_ready = ray_ready && rst_n;
+
+    // measurement window
+    if (window_active)
+      window_cycles++;
+    if (window_mode != 0 && !window_done) begin
+      if (!window_active && send_position < send_count &&
+          ((window_mode == 1 && in_flight >= SLOTS) || (window_mode == 2 && rays_in > 0))) begin
+        window_active <= 1'b1;
+        window_start = cycle;
+      end
+      if (window_active && send_position >= send_count && !offering) begin
+        window_active <= 1'b0;
+        window_done = 1'b1;
+        window_end = cycle;
+      end
+    end
+
+    // ray offers and hit readiness
+    if (core_reset_request) begin
+      ray_valid <= 1'b0;
+      hit_ready <= 1'b0;
+      offering = 1'b0;
+      send_position = send_count;
+    end else begin
+      if (!offering && !ray_hold && send_position < send_count && cycle >= next_offer_cycle) begin
+        if (ray_gaps && $urandom_range(0, 3) == 0) begin
+          next_offer_cycle = cycle + $urandom_range(1, 6);
+        end else begin
+          offer_index = send_list[send_position];
+          send_position++;
+          offering = 1'b1;
+          last_progress = cycle;
+          ray_data <= ray_words[offer_index];
+        end
+      end
+      ray_valid <= offering;
+      hit_ready <= hit_backpressure ? ($urandom_range(0, 3) != 0) : 1'b1;
+    end
+
+    // progress
+    activity = last_progress;
+    if (north_activity > activity)
+      activity = north_activity;
+    if (south_activity > activity)
+      activity = south_activity;
+    if ((in_flight > 0 || (offering && !expect_ready_low)) && cycle - activity > STALL_LIMIT)
+      fatal($sformatf("no ray, hit or fill moved for %0d cycles with %0d rays in flight and %0d waiting (fetches open: north %0d, south %0d)",
+                      STALL_LIMIT, in_flight, send_count - send_position + (offering ? 1 : 0), north_pending, south_pending));
+    if (cycle > watchdog_limit)
+      fatal($sformatf("watchdog: run longer than %0d cycles (%0d rays in flight, %0d waiting to be sent)",
+                      watchdog_limit, in_flight, send_count - send_position));
+  end
+
+  initial begin
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      ray_state[i] = 8'd0;
+      ray_under_b[i] = 1'b0;
+    end
+  end
+
+  // Sequence helpers. They act only between clock edges, so the clocked models see their settings race-free.
+
+  function automatic void check(input logic condition, input string text);
+    seq_checks++;
+    if (!condition) begin
+      seq_errors++;
+      if (seq_errors <= REPORT_LIMIT)
+        $display("ERROR: cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  task automatic step(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // the next rising clk edge is also a rising axi_clk edge
+  task automatic align_axi();
+    @(negedge clk);
+    if (axi_clk)
+      @(negedge clk);
+  endtask
+
+  task automatic axi_issue(input int kind, input logic [7:0] address, input logic [31:0] data, output int id);
+    id = issued;
+    register_master.kind[id % RING] = kind;
+    register_master.address[id % RING] = address;
+    register_master.data[id % RING] = data;
+    issued = id + 1;
+  endtask
+
+  task automatic axi_wait(input int id);
+    while (axi_done <= id)
+      @(negedge clk);
+  endtask
+
+  function automatic string register_name(input logic [7:0] address);
+    case (address)
+      ADDR_CTRL: return "CTRL";
+      ADDR_STATUS: return "STATUS";
+      ADDR_BVH_ROOT: return "BVH_ROOT";
+      ADDR_BVH_ROOT_ACTIVE: return "BVH_ROOT_ACTIVE";
+      ADDR_RAYS_IN: return "RAYS_IN";
+      ADDR_HITS_OUT: return "HITS_OUT";
+      ADDR_NODE_ITEMS: return "NODE_ITEMS";
+      ADDR_TRI_ITEMS: return "TRI_ITEMS";
+      ADDR_RESTARTS: return "RESTARTS";
+      ADDR_FILL_DISCARDS: return "FILL_DISCARDS";
+      ADDR_FILL_STALLS: return "FILL_STALLS";
+      default: return $sformatf("offset %h", address);
+    endcase
+  endfunction
+
+  // an undisturbed access is taken two axi_clk cycles after valid rises and answered two later
+  function automatic void check_timing(input int slot, input int unsigned accept, input string what);
+    check(accept == register_master.start_cycle[slot] + AXI_TAKE,
+          $sformatf("%s taken %0d clk cycles after valid rose, expected %0d", what, accept - register_master.start_cycle[slot], AXI_TAKE));
+    check(register_master.response_seen[slot] == accept + AXI_ANSWER,
+          $sformatf("%s answered %0d clk cycles after the transfer, expected %0d", what, register_master.response_seen[slot] - accept, AXI_ANSWER));
+  endfunction
+
+  task automatic reg_write_response(input logic [7:0] address, input logic [31:0] value, input logic [1:0] response);
+    int id;
+    int slot;
+
+    axi_issue(WRITE, address, value, id);
+    axi_wait(id);
+    slot = id % RING;
+    check(register_master.status[slot] == FINISHED,
+          $sformatf("write of %s got no response (outcome %0d)", register_name(address), register_master.status[slot]));
+    check(register_master.bresp[slot] == response,
+          $sformatf("write of %s answered %0d, expected %0d", register_name(address), register_master.bresp[slot], response));
+    check_timing(slot, register_master.write_cycle[slot], $sformatf("write of %s", register_name(address)));
+  endtask
+
+  task automatic reg_read_response(input logic [7:0] address, output logic [31:0] value, input logic [1:0] response);
+    int id;
+    int slot;
+
+    axi_issue(READ, address, '0, id);
+    axi_wait(id);
+    slot = id % RING;
+    check(register_master.status[slot] == FINISHED,
+          $sformatf("read of %s got no response (outcome %0d)", register_name(address), register_master.status[slot]));
+    check(register_master.rresp[slot] == response,
+          $sformatf("read of %s answered %0d, expected %0d", register_name(address), register_master.rresp[slot], response));
+    check_timing(slot, register_master.read_cycle[slot], $sformatf("read of %s", register_name(address)));
+    value = register_master.rdata[slot];
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
+    reg_write_response(address, value, OKAY);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    reg_read_response(address, value, OKAY);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+
+    reg_read(address, value);
+    if (address >= ADDR_RAYS_IN)
+      check(value == expected, $sformatf("%s reads %0d, expected %0d", register_name(address), value, expected));
+    else
+      check(value == expected, $sformatf("%s reads %h, expected %h", register_name(address), value, expected));
+  endtask
+
+  task automatic status_expect_idle();
+    logic [31:0] value;
+
+    reg_read(ADDR_STATUS, value);
+    check(value[8:0] == 9'd0 && value[16] && !value[17],
+          $sformatf("STATUS reads %h: rays in flight %0d, idle %b, root pending %b; expected none in flight, idle, no root pending",
+                    value, value[8:0], value[16], value[17]));
+  endtask
+
+  // With no ray in flight the written root is active two edges after the write, well before this read.
+  task automatic wait_root_active(input logic [31:0] root);
+    logic [31:0] value;
+
+    reg_read(ADDR_BVH_ROOT_ACTIVE, value);
+    check(value == root, $sformatf("BVH_ROOT_ACTIVE reads %h, expected %h", value, root));
+  endtask
+
+  task automatic check_reset_values();
+    status_expect_idle();
+    reg_expect(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_BVH_ROOT, 32'd0);
+    reg_expect(ADDR_BVH_ROOT_ACTIVE, 32'd0);
+    reg_expect(ADDR_RAYS_IN, 32'd0);
+    reg_expect(ADDR_HITS_OUT, 32'd0);
+    reg_expect(ADDR_NODE_ITEMS, 32'd0);
+    reg_expect(ADDR_TRI_ITEMS, 32'd0);
+    reg_expect(ADDR_RESTARTS, 32'd0);
+    reg_expect(ADDR_FILL_DISCARDS, 32'd0);
+    reg_expect(ADDR_FILL_STALLS, 32'd0);
+  endtask
+
+  task automatic program_unit(input logic [31:0] root);
+    reg_write(ADDR_BVH_ROOT, root);
+    wait_root_active(root);
+    reg_write(ADDR_CTRL, 32'd1);
+    reg_expect(ADDR_CTRL, 32'd1);
+  endtask
+
+  task automatic push_rays(input int first, input int last);
+    for (int i = first; i <= last; i++) begin
+      send_list[send_count] = i;
+      send_count++;
+    end
+  endtask
+
+  task automatic wait_rays_done();
+    while (send_position < send_count || offering || in_flight > 0)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_for(input int limit, ref int value, input int target);
+    for (int i = 0; i < limit && value < target; i++)
+      @(negedge clk);
+  endtask
+
+  // The first sample after a core reset may count or not, since the unit's counter comes out of reset there.
+  task automatic check_fill_stalls();
+    logic [31:0] value;
+
+    reg_read(ADDR_FILL_STALLS, value);
+    check(value >= fill_stalls && value <= fill_stalls + boundary_stalls,
+          boundary_stalls == 0 ? $sformatf("FILL_STALLS reads %0d, expected %0d port-cycles with a fill held off", value, fill_stalls)
+                               : $sformatf("FILL_STALLS reads %0d, expected %0d to %0d port-cycles with a fill held off",
+                                           value, fill_stalls, fill_stalls + boundary_stalls));
+  endtask
+
+  // counters, status and the L0's own item counts after a run
+  task automatic check_counters(input int nodes, input int triangles, input int restarts, input int discards);
+    status_expect_idle();
+    reg_expect(ADDR_RAYS_IN, rays_in);
+    reg_expect(ADDR_HITS_OUT, hits_out);
+    reg_expect(ADDR_NODE_ITEMS, nodes);
+    reg_expect(ADDR_TRI_ITEMS, triangles);
+    reg_expect(ADDR_RESTARTS, restarts);
+    reg_expect(ADDR_FILL_DISCARDS, discards);
+    check_fill_stalls();
+    check(north_nodes + south_nodes == nodes,
+          $sformatf("the L0 delivered %0d node items, the model needs %0d", north_nodes + south_nodes, nodes));
+    check(north_triangles + south_triangles == triangles,
+          $sformatf("the L0 delivered %0d triangle items, the model needs %0d", north_triangles + south_triangles, triangles));
+    check(rays_in == hits_out, $sformatf("%0d rays taken but %0d records returned", rays_in, hits_out));
+  endtask
+
+  task automatic set_watchdog(input int passes, input int factor);
+    watchdog_limit = cycle + 60000 + passes * factor * (info[3] + info[4]);
+  endtask
+
+  // case loading
+
+  task automatic load_case(input string name, input logic with_second_root);
+    string folder;
+
+    case_name = name;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 16; i++)
+      info[i] = '0;
+    $readmemh({folder, "info.mem"}, info);
+    ray_count = int'(info[1]);
+    if (ray_count <= 0 || ray_count > MAX_RAYS)
+      fatal($sformatf("case %s has %0d rays; the bench holds 1 to %0d", name, ray_count, MAX_RAYS));
+    $readmemh({folder, "rays.mem"}, ray_words);
+    $readmemh({folder, "hits.mem"}, expect_a);
+    if (with_second_root)
+      $readmemh({folder, "hits_b.mem"}, expect_b);
+    north.load_scene({folder, "scene.mem"});
+    south.load_scene({folder, "scene.mem"});
+
+    for (int i = 0; i < 65536; i++)
+      tag_index[i] = -1;
+    must_hit_expected = 0;
+    for (int i = 0; i < ray_count; i++) begin
+      logic [15:0] tag;
+      tag = ray_words[i][383:368];
+      if (tag_index[tag] >= 0)
+        fatal($sformatf("case %s: rays %0d and %0d share tag %h", name, tag_index[tag], i, tag));
+      tag_index[tag] = i;
+      if (expect_a[i][143:128] != tag)
+        fatal($sformatf("case %s: expected record %0d carries tag %h, ray has %h", name, i, expect_a[i][143:128], tag));
+      if (with_second_root && expect_b[i][143:128] != tag)
+        fatal($sformatf("case %s: second-root record %0d carries tag %h, ray has %h", name, i, expect_b[i][143:128], tag));
+      if (expect_a[i][144])
+        must_hit_expected++;
+    end
+    line_base = info[2][13:0];
+    root_a = info[0];
+    root_b = info[6];
+    $display("NOTE: case %s: %0d rays, root %h, line base %h, %0d node and %0d triangle items, %0d restarts, triangle share %0d per mille",
+             name, ray_count, root_a, line_base, info[3], info[4], info[5], info[10]);
+  endtask
+
+  task automatic release_initial_reset();
+    step(24);
+    align_axi();
+    core_reset_request = 1'b0;
+    axi_reset_request = 1'b0;
+    step(4);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int items;
+    int triangles;
+
+    load_case("workload", 1'b0);
+    release_initial_reset();
+    set_watchdog(1, 6);
+    program_unit(root_a);
+    window_mode = 1;
+    push_rays(0, ray_count - 1);
+    wait_rays_done();
+    check_counters(int'(info[3]), int'(info[4]), int'(info[5]), 0);
+
+    items = north_window_items + south_window_items;
+    triangles = north_window_triangles + south_window_triangles;
+    check(window_done && window_cycles > 0, "the unit never held all 256 slots busy with rays still waiting");
+    if (window_cycles > 0 && items > 0) begin
+      $display("NOTE: full load from cycle %0d to %0d: %0d items (%0d triangles) in %0d cycles",
+               window_start, window_end, items, triangles, window_cycles);
+      $display("FIGURE items_per_kcycle %0d", (items * 1000 + int'(window_cycles) / 2) / int'(window_cycles));
+      $display("FIGURE tri_share_pct %0d", (triangles * 100 + items / 2) / items);
+      $display("FIGURE load_start_ns %0.1f", real'(window_start) * period_ns);
+      $display("FIGURE load_end_ns %0.1f", real'(window_end) * period_ns);
+      if (window_cycles < 1000)
+        $display("NOTE: the full-load window is shorter than 1000 cycles");
+    end
+  endtask
+
+  task automatic run_idle();
+    logic [31:0] value;
+    int unsigned start;
+
+    load_case("workload", 1'b0);
+    release_initial_reset();
+    set_watchdog(0, 0);
+    program_unit(root_a);
+    quiet_ports = 1'b1;
+    start = cycle;
+    for (int i = 0; i < 6; i++) begin
+      step(500);
+      status_expect_idle();
+    end
+    check(ray_ready == 1'b1, "ray_ready is low in an idle, enabled unit");
+    $display("FIGURE idle_start_ns %0.1f", real'(start) * period_ns);
+    $display("FIGURE idle_end_ns %0.1f", real'(cycle) * period_ns);
+    quiet_ports = 1'b0;
+    reg_expect(ADDR_BVH_ROOT_ACTIVE, root_a);
+    check_counters(0, 0, 0, 0);
+    reg_read(ADDR_FILL_STALLS, value);
+    check(value == 0, $sformatf("FILL_STALLS reads %0d with no fills", value));
+  endtask
+
+  task automatic run_partial();
+    int items;
+
+    load_case("partial", 1'b0);
+    release_initial_reset();
+    set_watchdog(1, 8);
+    check(info[4] == 0, $sformatf("the partial case has %0d triangle items; it must be node-only", info[4]));
+    program_unit(root_a);
+
+    // one ray every 4 node items of an average ray gives about 0.25 items a cycle
+    ray_interval = (4 * int'(info[3]) + ray_count / 2) / ray_count;
+    if (ray_interval < 1)
+      ray_interval = 1;
+    window_mode = 2;
+    push_rays(0, ray_count - 1);
+    wait_rays_done();
+    check_counters(int'(info[3]), int'(info[4]), int'(info[5]), 0);
+
+    items = north_window_items + south_window_items;
+    if (window_cycles > 0) begin
+      $display("NOTE: paced load, one ray every %0d cycles, from cycle %0d to %0d: %0d items in %0d cycles",
+               ray_interval, window_start, window_end, items, window_cycles);
+      $display("FIGURE partial_items_per_kcycle %0d", (items * 1000 + int'(window_cycles) / 2) / int'(window_cycles));
+      $display("FIGURE partial_start_ns %0.1f", real'(window_start) * period_ns);
+      $display("FIGURE partial_end_ns %0.1f", real'(window_end) * period_ns);
+    end
+  endtask
+
+  task automatic run_plain(input string name);
+    load_case(name, 1'b0);
+    release_initial_reset();
+    set_watchdog(1, 8);
+    program_unit(root_a);
+    push_rays(0, ray_count - 1);
+    wait_rays_done();
+    check_counters(int'(info[3]), int'(info[4]), int'(info[5]), 0);
+  endtask
+
+  task automatic run_overflow();
+    run_plain("overflow");
+    check(info[5] > 0, "the overflow case has no restart");
+    check(restarted_records == int'(info[11]),
+          $sformatf("%0d records carry the restarted flag, the case has %0d rays that restart", restarted_records, info[11]));
+  endtask
+
+  task automatic run_watertight();
+    run_plain("watertight");
+    $display("NOTE: %0d of %0d rays aimed into the closed mesh hit it", must_hit_seen, must_hit_expected);
+    check(must_hit_expected > 0, "the watertight case has no ray that must hit");
+    check(must_hit_checked == must_hit_expected && must_hit_seen == must_hit_expected,
+          $sformatf("only %0d of %0d rays aimed into the closed mesh hit it", must_hit_seen, must_hit_expected));
+  endtask
+
+  task automatic run_stalls();
+    load_case("stalls", 1'b0);
+    release_initial_reset();
+    set_watchdog(1, 20);
+    l0_stall = 1'b1;
+    l0_decoys = 3;
+    ray_gaps = 1'b1;
+    hit_backpressure = 1'b1;
+    axi_random_ready = 1'b1;
+    program_unit(root_a);
+    push_rays(0, ray_count - 1);
+    wait_rays_done();
+    check_counters(int'(info[3]), int'(info[4]), int'(info[5]), north_decoys + south_decoys);
+    check(north_decoys + south_decoys > 0, "no fill of the wrong kind was sent");
+    $display("NOTE: %0d fills of the wrong kind, %0d fills out of order, %0d gaps between beats or items, %0d cycles with first beats on both ports",
+             north_decoys + south_decoys, north_reordered + south_reordered, north_gaps + south_gaps, both_first_beats);
+    check(north_reordered + south_reordered > 0, "no fill was answered out of order");
+    check(north_gaps + south_gaps > 0, "no fill had a gap between beats");
+    check(both_first_beats > 0, "the fill ports never delivered first beats in the same cycle");
+    $display("NOTE: %0d port-cycles with a fill held off by the unit", fill_stalls);
+  endtask
+
+  // Core reset in mid-traffic, a stale fill and an access on every port right after it
+  task automatic run_reset_core();
+    logic [31:0] value;
+    int          id;
+    int          slot;
+    int unsigned release_cycle;
+    int          stale;
+
+    load_case("reset", 1'b0);
+    release_initial_reset();
+    set_watchdog(2, 8);
+    program_unit(root_a);
+    push_rays(0, ray_count - 1);
+    wait_for(200000, rays_in, ray_count / 2 < SLOTS ? ray_count / 2 : SLOTS);
+    for (int i = 0; i < 2000 && (north_pending == 0 || south_pending == 0); i++)
+      @(negedge clk);
+    $display("NOTE: core reset at cycle %0d with %0d rays in flight", cycle, in_flight);
+
+    l0_stale = 1'b1;
+    core_reset_request = 1'b1;
+    step(16);
+    l0_stale = 1'b0;
+    expect_ready_low = 1'b1;
+    push_rays(0, ray_count - 1);
+    axi_issue(READ, ADDR_CTRL, '0, id);
+    core_reset_request = 1'b0;
+    @(posedge clk);
+    release_cycle = cycle;
+
+    axi_wait(id);
+    slot = id % RING;
+    check(register_master.status[slot] == FINISHED && register_master.rresp[slot] == OKAY && register_master.rdata[slot] == 0,
+          $sformatf("CTRL read after the core reset: outcome %0d, rresp %0d, data %h; expected OKAY and 0",
+                    register_master.status[slot], register_master.rresp[slot], register_master.rdata[slot]));
+    check(register_master.start_cycle[slot] <= release_cycle + 1 && register_master.read_cycle[slot] == register_master.start_cycle[slot] + AXI_TAKE,
+          $sformatf("the AXI read offered at cycle %0d, right after the core reset, was taken at cycle %0d",
+                    register_master.start_cycle[slot], register_master.read_cycle[slot]));
+
+    // stale fills
+    stale = north_stale_offers + south_stale_offers;
+    check(stale > 0, "no fetch was outstanding at the core reset");
+    for (int i = 0; i < 200 && north_stale_items + south_stale_items < stale; i++)
+      @(negedge clk);
+    check(north_stale_items + south_stale_items == stale, "a stale fill was not taken");
+    check(north_stale_offers == 0 || (north_stale_wait >= 0 && north_stale_wait <= 2),
+          $sformatf("fill0 took the stale fill %0d cycles after the reset ended", north_stale_wait));
+    check(south_stale_offers == 0 || (south_stale_wait >= 0 && south_stale_wait <= 2),
+          $sformatf("fill1 took the stale fill %0d cycles after the reset ended", south_stale_wait));
+    step(40);
+    check(accepted_total > 0 && rays_in == 0, "a ray was taken before CTRL.enable was set");
+
+    // registers after the reset
+    status_expect_idle();
+    reg_expect(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_BVH_ROOT, 32'd0);
+    reg_expect(ADDR_BVH_ROOT_ACTIVE, 32'd0);
+    reg_expect(ADDR_RAYS_IN, 32'd0);
+    reg_expect(ADDR_HITS_OUT, 32'd0);
+    reg_expect(ADDR_NODE_ITEMS, 32'd0);
+    reg_expect(ADDR_TRI_ITEMS, 32'd0);
+    reg_expect(ADDR_RESTARTS, 32'd0);
+    reg_expect(ADDR_FILL_DISCARDS, stale);
+    check_fill_stalls();
+
+    // the rays again, from the first one offered after the reset
+    reg_write(ADDR_BVH_ROOT, root_a);
+    wait_root_active(root_a);
+    expect_ready_low = 1'b0;
+    reg_write(ADDR_CTRL, 32'd1);
+    wait_rays_done();
+    check_counters(int'(info[3]), int'(info[4]), int'(info[5]), stale);
+  endtask
+
+  // AXI reset in the middle of a write, then of a read, each while rays flow
+  task automatic axi_reset_in_access(input logic write_access);
+    int id;
+    int next;
+    int slot;
+    int moved;
+
+    axi_hold_response = 1'b1;
+    if (write_access)
+      axi_issue(WRITE, ADDR_CTRL, 32'd0, id);
+    else
+      axi_issue(READ, ADDR_RAYS_IN, '0, id);
+    while (!axi_taken && axi_done <= id)
+      @(negedge clk);
+    moved = returned_total + north_nodes + north_triangles + south_nodes + south_triangles;
+    align_axi();
+    axi_reset_request = 1'b1;
+    step(8);
+    axi_hold_response = 1'b0;
+    if (write_access)
+      axi_issue(READ, ADDR_CTRL, '0, next);
+    else
+      axi_issue(WRITE, ADDR_CTRL, 32'd1, next);
+    axi_reset_request = 1'b0;
+    moved = returned_total + north_nodes + north_triangles + south_nodes + south_triangles - moved;
+    check(moved > 0, "no fill or hit moved during the AXI reset");
+    axi_wait(next);
+
+    slot = id % RING;
+    check(register_master.status[slot] == DROPPED,
+          $sformatf("the access cut by the AXI reset ended with outcome %0d, expected no response", register_master.status[slot]));
+    slot = next % RING;
+    if (write_access) begin
+      check(register_master.status[slot] == FINISHED && register_master.rresp[slot] == OKAY && register_master.rdata[slot] <= 1,
+            $sformatf("CTRL read after the AXI reset: outcome %0d, rresp %0d, data %h; expected OKAY and 0 or 1",
+                      register_master.status[slot], register_master.rresp[slot], register_master.rdata[slot]));
+      check(register_master.read_cycle[slot] == register_master.start_cycle[slot] + AXI_TAKE,
+            $sformatf("the read offered right after the AXI reset was taken %0d cycles later",
+                      register_master.read_cycle[slot] - register_master.start_cycle[slot]));
+      reg_write(ADDR_CTRL, 32'd1);
+    end else begin
+      check(register_master.status[slot] == FINISHED && register_master.bresp[slot] == OKAY,
+            $sformatf("CTRL write after the AXI reset: outcome %0d, bresp %0d", register_master.status[slot], register_master.bresp[slot]));
+      check(register_master.write_cycle[slot] == register_master.start_cycle[slot] + AXI_TAKE,
+            $sformatf("the write offered right after the AXI reset was taken %0d cycles later",
+                      register_master.write_cycle[slot] - register_master.start_cycle[slot]));
+    end
+  endtask
+
+  task automatic run_reset_axi();
+    load_case("reset", 1'b0);
+    release_initial_reset();
+    set_watchdog(2, 8);
+    program_unit(root_a);
+
+    // two passes over the rays, one AXI reset in each
+    push_rays(0, ray_count - 1);
+    wait_for(200000, rays_in, ray_count / 4);
+    axi_reset_in_access(1'b1);
+    wait_rays_done();
+    push_rays(0, ray_count - 1);
+    wait_for(200000, rays_in, ray_count + ray_count / 4);
+    axi_reset_in_access(1'b0);
+    wait_rays_done();
+
+    check_counters(2 * int'(info[3]), 2 * int'(info[4]), 2 * int'(info[5]), 0);
+    reg_expect(ADDR_CTRL, 32'd1);
+    check(!write_pending && !read_pending, "an AXI access is still waiting for its response");
+  endtask
+
+  // shadow of the two writable registers during the sweep
+  logic [31:0] shadow_ctrl;
+  logic [31:0] shadow_root;
+  int          sweep_length;
+
+  // a random mapped access while rays flow
+  task automatic random_access();
+    logic [31:0] value;
+    int          choice;
+
+    choice = $urandom_range(0, 5);
+    case (choice)
+      0: reg_write(ADDR_CTRL, 32'd1);
+      1: reg_write(ADDR_BVH_ROOT, root_a);
+      2: reg_expect(ADDR_CTRL, 32'd1);
+      3: reg_expect(ADDR_BVH_ROOT, root_a);
+      4: reg_expect(ADDR_BVH_ROOT_ACTIVE, root_a);
+      default: reg_read(ADDR_RAYS_IN + 8'(4 * $urandom_range(0, 6)), value);
+    endcase
+  endtask
+
+  // One access to BVH_ROOT with a reset starting offset cycles after it is offered
+  task automatic sweep_step(input int kind, input logic write_access, input int offset);
+    logic        core;
+    logic        port;
+    logic [31:0] old_root;
+    logic [31:0] new_root;
+    logic [31:0] low_value;
+    logic [31:0] high_value;
+    logic [31:0] value;
+    int          first;
+    int          second;
+    int          slot;
+    int          length;
+    int unsigned accept;
+    int unsigned reset_start;
+    int unsigned reset_end;
+    logic        overlap;
+    logic        taken_in_reset;
+    logic [1:0]  response;
+    string       label;
+
+    core = kind != AXI_ONLY;
+    port = kind != CORE_ONLY;
+    old_root = shadow_root;
+    new_root = $urandom;
+    if (new_root == old_root)
+      new_root = ~old_root;
+    case (kind)
+      CORE_ONLY: label = "core reset";
+      BOTH: label = "core and AXI reset";
+      default: label = "AXI reset";
+    endcase
+    if (write_access)
+      label = $sformatf("%s %0d cycles into a write", label, offset);
+    else
+      label = $sformatf("%s %0d cycles into a read", label, offset);
+
+    align_axi();
+    axi_issue(write_access ? WRITE : READ, ADDR_BVH_ROOT, new_root, first);
+    step(offset);
+    if (core)
+      core_reset_request = 1'b1;
+    if (port)
+      axi_reset_request = 1'b1;
+    second = -1;
+    length = core ? 16 : 8;
+    for (int i = 1; i <= length; i++) begin
+      step(1);
+      if (i == 8 && port) begin
+        axi_issue(READ, ADDR_BVH_ROOT, '0, second);
+        axi_reset_request = 1'b0;
+      end
+      if (i == 16 && core) begin
+        if (!port)
+          axi_issue(READ, ADDR_BVH_ROOT, '0, second);
+        core_reset_request = 1'b0;
+      end
+    end
+    axi_wait(first);
+    axi_wait(second);
+    reset_start = reset_first_low;
+    reset_end = reset_last_low;
+
+    // the swept access
+    slot = first % RING;
+    accept = write_access ? register_master.write_cycle[slot] : register_master.read_cycle[slot];
+    response = write_access ? register_master.bresp[slot] : register_master.rresp[slot];
+    check(register_master.status[slot] == FINISHED || (port && register_master.status[slot] == DROPPED),
+          $sformatf("%s: the access ended with outcome %0d", label, register_master.status[slot]));
+    low_value = old_root;
+    high_value = old_root;
+    if (register_master.status[slot] == FINISHED) begin
+      // An access taken while the core reset is seen, or still waiting for the core when it starts,
+      // gets SLVERR. A response offered before the reset stays as it was.
+      taken_in_reset = core && accept >= reset_start && accept <= reset_end;
+      overlap = core && accept < reset_start && register_master.response_seen[slot] >= reset_start;
+      if (taken_in_reset || (overlap && register_master.response_seen[slot] >= reset_start + AXI_ANSWER))
+        check(response == SLVERR, $sformatf("%s: response %0d to an access the core reset hit, expected SLVERR", label, response));
+      else if (overlap)
+        check(response == OKAY || response == SLVERR, $sformatf("%s: response %0d", label, response));
+      else
+        check(response == OKAY, $sformatf("%s: response %0d, expected OKAY", label, response));
+      if (!write_access) begin
+        if (response != OKAY || (core && accept > reset_end))
+          check(register_master.rdata[slot] == 0, $sformatf("%s: read %h, expected 0", label, register_master.rdata[slot]));
+        else
+          check(register_master.rdata[slot] == old_root, $sformatf("%s: read %h, expected %h", label, register_master.rdata[slot], old_root));
+      end
+    end
+
+    // what BVH_ROOT may hold now
+    if (core) begin
+      low_value = 0;
+      high_value = 0;
+      if (write_access && register_master.status[slot] == FINISHED && accept > reset_end) begin
+        low_value = new_root;
+        high_value = new_root;
+      end
+    end else if (write_access) begin
+      // a write taken before the AXI reset still reaches the core
+      if (register_master.write_cycle[slot] != 0) begin
+        low_value = new_root;
+        high_value = new_root;
+      end
+    end
+
+    // the access offered in the first cycle after the reset
+    slot = second % RING;
+    check(register_master.status[slot] == FINISHED && register_master.rresp[slot] == OKAY,
+          $sformatf("%s: read after the reset ended with outcome %0d, rresp %0d", label, register_master.status[slot], register_master.rresp[slot]));
+    value = register_master.rdata[slot];
+    check(value == low_value || value == high_value,
+          low_value == high_value ? $sformatf("%s: BVH_ROOT reads %h after the reset, expected %h", label, value, low_value)
+                                  : $sformatf("%s: BVH_ROOT reads %h after the reset, expected %h or %h", label, value, low_value, high_value));
+    if (!core || register_master.start_cycle[slot] > reset_end)
+      check(register_master.read_cycle[slot] == register_master.start_cycle[slot] + AXI_TAKE,
+            $sformatf("%s: the read offered at cycle %0d, after the reset, was taken at cycle %0d",
+                      label, register_master.start_cycle[slot], register_master.read_cycle[slot]));
+    else
+      check(register_master.read_cycle[slot] <= reset_end + 1 + AXI_TAKE + 2,
+            $sformatf("%s: the read waiting through the core reset, which ended after cycle %0d, was taken at cycle %0d",
+                      label, reset_end, register_master.read_cycle[slot]));
+
+    shadow_root = value;
+    if (core)
+      shadow_ctrl = 0;
+    reg_expect(ADDR_CTRL, shadow_ctrl);
+    wait_root_active(shadow_root);
+
+    // a new random start
+    if ($urandom_range(0, 1) == 1) begin
+      shadow_ctrl = 32'($urandom_range(0, 1));
+      reg_write(ADDR_CTRL, shadow_ctrl);
+    end
+    if ($urandom_range(0, 1) == 1) begin
+      shadow_root = $urandom;
+      reg_write(ADDR_BVH_ROOT, shadow_root);
+    end
+  endtask
+
+  // Both resets and each alone, swept over the cycles of a register access
+  task automatic run_reset_both();
+    int id;
+    int slot;
+    int longest;
+
+    load_case("reset", 1'b0);
+    release_initial_reset();
+    set_watchdog(2, 8);
+    program_unit(root_a);
+    push_rays(0, ray_count - 1);
+
+    // register traffic while rays flow, for a random start
+    wait_for(200000, rays_in, ray_count / 4);
+    longest = 0;
+    for (int i = 0; i < 8; i++) begin
+      step($urandom_range(0, 4));
+      id = issued;
+      random_access();
+      slot = id % RING;
+      if (int'(register_master.finish_cycle[slot] - register_master.start_cycle[slot]) > longest)
+        longest = int'(register_master.finish_cycle[slot] - register_master.start_cycle[slot]);
+    end
+    sweep_length = longest + 4;
+    if (sweep_length > 40)
+      sweep_length = 40;
+    $display("NOTE: longest register access %0d cycles, sweeping reset starts over 0 to %0d cycles, first at cycle %0d with %0d rays in flight",
+             longest, sweep_length, cycle, in_flight);
+
+    shadow_ctrl = 1;
+    shadow_root = root_a;
+    for (int offset = 0; offset <= sweep_length; offset++)
+      for (int kind = CORE_ONLY; kind <= AXI_ONLY; kind++) begin
+        sweep_step(kind, 1'b1, offset);
+        sweep_step(kind, 1'b0, offset);
+      end
+
+    // registers end as written
+    reg_expect(ADDR_CTRL, shadow_ctrl);
+    reg_expect(ADDR_BVH_ROOT, shadow_root);
+    wait_root_active(shadow_root);
+    check(!write_pending && !read_pending, "an AXI access is still waiting for its response");
+    check(write_responses + read_responses > 0, "no AXI response was seen");
+
+    // and the unit still traces every ray
+    program_unit(root_a);
+    push_rays(0, ray_count - 1);
+    wait_rays_done();
+    check_counters(int'(info[3]), int'(info[4]), int'(info[5]), 0);
+  endtask
+
+  // a write and a read of one register taken in the same cycle
+  task automatic same_cycle_access(input logic [7:0] address, input logic [31:0] value);
+    int   id;
+    int   slot;
+    logic together;
+
+    together = 1'b0;
+    for (int attempt = 0; attempt < 4 && !together; attempt++) begin
+      axi_issue(WRITE_READ, address, value, id);
+      axi_wait(id);
+      slot = id % RING;
+      check(register_master.status[slot] == FINISHED && register_master.bresp[slot] == OKAY && register_master.rresp[slot] == OKAY,
+            $sformatf("write and read of %s: outcome %0d, bresp %0d, rresp %0d", register_name(address),
+                      register_master.status[slot], register_master.bresp[slot], register_master.rresp[slot]));
+      together = register_master.write_cycle[slot] == register_master.read_cycle[slot];
+      if (together)
+        check(register_master.rdata[slot] == value,
+              $sformatf("read of %s taken with a write in the same cycle returned %h, expected the written %h",
+                        register_name(address), register_master.rdata[slot], value));
+    end
+    check(together, $sformatf("the unit never took a write and a read of %s in the same cycle", register_name(address)));
+  endtask
+
+  // STATUS read while rays flow, whose rays in flight must lie within what the bench saw meanwhile
+  task automatic status_in_traffic(output logic [31:0] value);
+    int id;
+    int low;
+    int high;
+
+    low = in_flight;
+    high = in_flight;
+    axi_issue(READ, ADDR_STATUS, '0, id);
+    while (axi_done <= id) begin
+      @(negedge clk);
+      if (in_flight < low)
+        low = in_flight;
+      if (in_flight > high)
+        high = in_flight;
+    end
+    value = register_master.rdata[id % RING];
+    check(register_master.rresp[id % RING] == OKAY, "STATUS read in traffic was not OKAY");
+    check(int'(value[8:0]) >= low - 2 && int'(value[8:0]) <= high + 2,
+          $sformatf("STATUS shows %0d rays in flight, the bench saw %0d to %0d during the read", value[8:0], low, high));
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [7:0]  unmapped [6];
+    logic [7:0]  read_only [9];
+    int          split;
+
+    load_case("registers", 1'b1);
+    release_initial_reset();
+    set_watchdog(2, 8);
+    axi_random_ready = 1'b1;
+    check(root_b[31:30] == 2'd1 && root_b != root_a, $sformatf("the registers case has no second root (%h)", root_b));
+
+    // reset values
+    check_reset_values();
+
+    // unmapped offsets answer SLVERR and change nothing
+    unmapped = '{8'h2c, 8'h30, 8'h40, 8'h7c, 8'h80, 8'hfc};
+    foreach (unmapped[i]) begin
+      reg_read_response(unmapped[i], value, SLVERR);
+      check(value == 0, $sformatf("read of unmapped %s returned %h, expected 0", register_name(unmapped[i]), value));
+      reg_write_response(unmapped[i], $urandom, SLVERR);
+    end
+
+    // address bits 1:0 are ignored
+    reg_read_response(8'h2d, value, SLVERR);
+    reg_write_response(8'h2e, $urandom, SLVERR);
+    reg_write(ADDR_CTRL + 8'd3, 32'd1);
+    reg_expect(ADDR_CTRL + 8'd1, 32'd1);
+    reg_write(ADDR_CTRL + 8'd2, 32'd0);
+    reg_expect(ADDR_BVH_ROOT + 8'd2, 32'd0);
+
+    // read-only registers ignore writes
+    read_only = '{ADDR_STATUS, ADDR_BVH_ROOT_ACTIVE, ADDR_RAYS_IN, ADDR_HITS_OUT, ADDR_NODE_ITEMS,
+                  ADDR_TRI_ITEMS, ADDR_RESTARTS, ADDR_FILL_DISCARDS, ADDR_FILL_STALLS};
+    foreach (read_only[i])
+      reg_write_response(read_only[i], $urandom | 32'h1, OKAY);
+    check_reset_values();
+
+    // read and write
+    reg_write(ADDR_CTRL, 32'd1);
+    reg_expect(ADDR_CTRL, 32'd1);
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_CTRL, 32'd0);
+    pattern = $urandom;
+    for (int i = 0; i < 3; i++) begin
+      value = i == 0 ? pattern : i == 1 ? ~pattern : root_b;
+      reg_write(ADDR_BVH_ROOT, value);
+      reg_expect(ADDR_BVH_ROOT, value);
+      wait_root_active(value);
+      status_expect_idle();
+    end
+
+    // a write and a read taken together
+    same_cycle_access(ADDR_BVH_ROOT, $urandom);
+    same_cycle_access(ADDR_CTRL, 32'd1);
+    same_cycle_access(ADDR_CTRL, 32'd0);
+
+    // CTRL.enable = 0 holds ray_ready low
+    reg_write(ADDR_BVH_ROOT, root_a);
+    wait_root_active(root_a);
+    expect_ready_low = 1'b1;
+    push_rays(0, ray_count - 1);
+    step(300);
+    check(rays_in == 0, "a ray was taken while CTRL.enable is 0");
+    expect_ready_low = 1'b0;
+    reg_write(ADDR_CTRL, 32'd1);
+
+    // BVH_ROOT written with rays in flight
+    wait_for(200000, rays_in, ray_count / 2);
+    ray_hold = 1'b1;
+    while (offering)
+      @(negedge clk);
+    split = rays_in;
+    $display("NOTE: BVH_ROOT written at cycle %0d after %0d rays, %0d in flight", cycle, split, in_flight);
+    check(in_flight > 0, "no ray in flight when BVH_ROOT is written");
+    reg_write(ADDR_BVH_ROOT, root_b);
+    use_root_b = 1'b1;
+    root_watch_from = cycle + 2;
+    root_watch = 1'b1;
+    ray_hold = 1'b0;
+    status_in_traffic(value);
+    if (in_flight_a >= 8)
+      check(value[17] == 1'b1, $sformatf("STATUS reads %h with %0d rays of the old root in flight, expected root pending", value, in_flight_a));
+    reg_read(ADDR_BVH_ROOT_ACTIVE, value);
+    if (in_flight_a >= 8)
+      check(value == root_a, $sformatf("BVH_ROOT_ACTIVE reads %h with rays of the old root in flight, expected %h", value, root_a));
+    reg_expect(ADDR_BVH_ROOT, root_b);
+    while (in_flight_a > 0)
+      @(negedge clk);
+    root_watch = 1'b0;
+    wait_root_active(root_b);
+    wait_rays_done();
+
+    // the first rays again under the second root, then the rest under the first root
+    push_rays(0, split - 1);
+    wait_rays_done();
+    reg_write(ADDR_BVH_ROOT, root_a);
+    use_root_b = 1'b0;
+    push_rays(split, ray_count - 1);
+    step(4);
+    status_in_traffic(value);
+    wait_root_active(root_a);
+    wait_rays_done();
+
+    check_counters(int'(info[3] + info[7]), int'(info[4] + info[8]), int'(info[5] + info[9]), 0);
+    reg_expect(ADDR_CTRL, 32'd1);
+    reg_expect(ADDR_BVH_ROOT, root_a);
+    check(rays_in == 2 * ray_count, $sformatf("%0d rays taken, expected %0d", rays_in, 2 * ray_count));
+  endtask
+
+  // main
+
+  task automatic finish_run();
+    int errors;
+    int checks;
+
+    step(8);
+    errors = seq_errors + sb_errors + monitor_errors + north_errors + south_errors;
+    checks = seq_checks + sb_checks + monitor_checks + north_checks + south_checks;
+    $display("SUMMARY test %s case %s: %0d rays taken, %0d records checked, %0d fetches, %0d cycles, %0d checks, %0d errors",
+             test_name, case_name, accepted_total, returned_total, north_fetches + south_fetches, cycle, checks, errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "partial": run_partial();
+      "overflow": run_overflow();
+      "watertight": run_watertight();
+      "stalls": run_stalls();
+      "reset_core": run_reset_core();
+      "reset_axi": run_reset_axi();
+      "reset_both": run_reset_both();
+      "registers": run_registers();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
