@@ -28,7 +28,7 @@ model = ["rtl/sram/fakeram7_64x256.sv"]
 name = "rtu_tile"
 lef = "build/rtu_tile/rtu_tile.lef"
 gds = "build/rtu_tile/final.gds"
-lib = { slow = "build/rtu_tile/rtu_tile_slow.lib", fast = "build/rtu_tile/rtu_tile_fast.lib" }
+lib = { slow = "build/rtu_tile/rtu_tile_slow.lib", typical = "build/rtu_tile/rtu_tile_typical.lib", fast = "build/rtu_tile/rtu_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,38 @@
+# rtu_tile functional mode (ps, fF)
+
+# clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mode
+# scan_en is held low, so every SDFH takes D and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drive and load
+# The tile's timing views are written from this file with tile_timing_view set,
+# and then the clock gets no driving cell, since write_timing_model would count it
+# into every arc.
+set data_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+if {![info exists ::tile_timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 10 [all_outputs]
+
+# spine inputs and outer-edge outputs
+# Every port is registered at the tile edge. An input arrives late, after the spine
+# register and up to 600 um of repeated row wire, and an output leaves early, since
+# it crosses the strip to a collector register.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 750 $data_inputs
+set_input_delay {*}$outside -min 30 $data_inputs
+set_output_delay {*}$outside -max 750 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

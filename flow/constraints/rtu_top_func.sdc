@@ -1,0 +1,70 @@
+# rtu_top functional mode (ps, fF)
+
+# clocks
+# axi_clk is clk divided by two outside the block, with rising edges aligned, so
+# paths between the two are timed as synchronous.
+create_clock -name clk -period 1250 [get_ports clk]
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+# scan_en is held low, so every SDFH takes D and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAMs have a typical view only, so their own delays carry 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set registers [at_mean_arrival axi_clk]
+
+# rays
+set_input_delay {*}$core -max 500 [get_ports {ray_valid ray_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {ray_valid ray_data[*]}]
+set_output_delay {*}$core -max 500 [get_ports ray_ready]
+set_output_delay {*}$core -min 0 [get_ports ray_ready]
+
+# fetch requests
+set fetch_out [get_ports {fetch*_valid fetch*_addr[*] fetch*_tag[*]}]
+set_input_delay {*}$core -max 680 [get_ports fetch*_ready]
+set_input_delay {*}$core -min 0 [get_ports fetch*_ready]
+set_output_delay {*}$core -max 680 $fetch_out
+set_output_delay {*}$core -min 0 $fetch_out
+
+# fills
+set fill_in [get_ports {fill*_valid fill*_data[*] fill*_tag[*] fill*_last}]
+set_input_delay {*}$core -max 680 $fill_in
+set_input_delay {*}$core -min 0 $fill_in
+set_output_delay {*}$core -max 680 [get_ports fill*_ready]
+set_output_delay {*}$core -min 0 [get_ports fill*_ready]
+
+# hits
+set_input_delay {*}$core -max 560 [get_ports hit_ready]
+set_input_delay {*}$core -min 0 [get_ports hit_ready]
+set_output_delay {*}$core -max 560 [get_ports {hit_valid hit_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {hit_valid hit_data[*]}]
+
+# registers
+set axi_in [get_ports {axi_rst_n axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_input_delay {*}$registers -max 1250 $axi_in
+set_input_delay {*}$registers -min 0 $axi_in
+set_output_delay {*}$registers -max 1250 $axi_out
+set_output_delay {*}$registers -min 0 $axi_out
+
+# reset and scan
+set_input_delay {*}$core -max 500 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

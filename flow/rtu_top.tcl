@@ -1,0 +1,75 @@
+# rtu_top settings by stage
+
+# synthesis
+set top rtu_top
+set blackboxes {rtu_tile}
+set blocks {rtu_tile}
+set kit_macros {fakeram_256x128 fakeram7_64x256}
+# Logic is mapped to LVT, which alone met the period on the tile's multiply-add. The
+# resizer may then use SLVT where repair needs it, within the 25% cap.
+set synth_vts {LVT}
+set gate_min_flops 4
+
+# floorplan
+# The spine and the strips are sized from horizontal tracks at no more than 75% use.
+# The buses take M6 and half of M4, and the other half of M4 is left to the spine's
+# repeaters and pipeline register and to the collectors.
+set x_grid 0.432
+set y_grid 2.16
+set core_margin 2.16
+set macro_halo 2.0
+set track_use 0.75
+set bus_tracks_per_um [expr {0.5 / 0.048 + 1.0 / 0.064}]
+set spine_wires [expr {2 * 670}]
+set strip_wires {north 344 south 280}
+set strip_height 25.92
+set channel_width 8.64
+set west_width 129.6
+set east_width 10.8
+set tile_rows {0 {north R0} 1 {south MX}}
+set tile_name_pattern {g_row\[(\d+)\]\.g_tile\[(\d+)\]\.tile}
+set sram_gap 6.48
+set sram_channel 12.096
+set spine_srams {ray0 MY ray1 R0 ray2 MY hit R0}
+set north_stacks {stack0 MY stack1 R0}
+set south_stacks {stack2 MY stack3 R0}
+set pin_sides {
+  left       {ray_* fetch* fill*}
+  left_spine {clk rst_n}
+  right      {hit_*}
+  bottom     {axi_* scan_*}
+}
+array set pin_layers {horizontal {M4 M6} vertical {M5 M7}}
+
+# power grid
+# M8 and M9 carry the mesh. M7 straps join it to the tiles' M6 pins, and the core's
+# M5 straps reach the SRAMs' M4 pins.
+set supply_pin_layer M9
+set grid_straps {
+  {M5 0.12 0.072 10.8 0.3}
+  {M6 0.288 0.096 10.8 0.513}
+  {M7 0.544 0.256 10.8 1.0}
+  {M8 1.6 0.4 21.6 2.0}
+  {M9 1.6 0.4 21.6 2.0}
+}
+# The kit's via arrays break the cut spacing on V6 and V8 without a wider pitch.
+set grid_connections {
+  {M1 M2 {}}
+  {M2 M5 {}}
+  {M5 M6 {}}
+  {M6 M7 0.078}
+  {M7 M8 {}}
+  {M8 M9 0.114}
+}
+set macro_grids {
+  tiles rtu_tile M6 M7 0.078
+  srams {fakeram_256x128 fakeram7_64x256} M4 M5 {}
+}
+
+# placement
+set place_vts {LVT RVT SLVT}
+set place_density 0.65
+# The tiles' chains are stitched later, and until then the tile's view has no arc
+# to scan_out.
+set unconstrained_allowed {scan_out*}
+set top_signal_layer M7
