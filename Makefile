@@ -124,3 +124,30 @@ clean-tile:
 	rm -rf $(TILE)
 clean-top:
 	rm -rf $(TOP)
+
+# layout pictures
+$(B)/%/place.def: $(B)/%/place.odb
+	echo "read_db $<; write_def $@" | openroad -no_init -exit > $(B)/$*/def.log 2>&1
+
+runs/layout_top.png: $(TOP)/place.def $(TILE)/rtu_tile.lef flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $< $@ $(TILE)/rtu_tile.lef
+
+runs/layout_tile.png: $(TILE)/place.def flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $< $@
+
+.PHONY: pictures
+pictures: runs/layout_top.png runs/layout_tile.png
+
+# model, cases and own checks
+.PHONY: cases model-check latency-check ci
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/check_model.py
+
+latency-check:
+	python3 checks/tile_latency.py
+
+ci:
+	bash checks/ci.sh

@@ -70,8 +70,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/constraints/rtu_tile_func.sdc",
-      "flow/constraints/rtu_tile_shift.sdc"
+      "flow/constraints/rtu_tile_func.sdc"
     ]
   },
   "goal": {

@@ -93,8 +93,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/constraints/rtu_top_func.sdc",
-      "flow/constraints/rtu_top_shift.sdc"
+      "flow/constraints/rtu_top_func.sdc"
     ]
   },
   "goal": {

@@ -477,3 +477,91 @@ core reset still completes, with SLVERR, and a write that had not reached
 the core register has no effect. New accesses wait until the core reset
 ends. An AXI reset alone clears the AXI handshake only, and rays keep
 flowing. SRAM contents are not reset.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Rays, fetches and fills enter on the
+west edge, next to the ray issue and the L0 cache, items run east along a
+horizontal spine between two rows of tiles, results return west in the
+north and south strips, and hit records leave on the east edge. The
+figures below are from the first placement of both levels and follow the
+real tile size, which is larger than planned (41,300 cells against about
+28,000).
+
+Tile
+  The tile's core is sized at 58% utilization from its synthesized area
+  after the scan swap (6,000 um2 of cells, so a core of 10,344 um2 at an
+  aspect of 0.72). Its width is a multiple of 0.432 um and its height of
+  2.16 um, so that R0 and MX copies keep their pins on track. That gives
+  122.3 by 88.6 um. The spine edge (south in R0) holds ``work_*``,
+  ``clk``, ``rst_n`` and ``scan_*``, and the outer edge (north) holds
+  ``node_*`` and ``tri_*``. The tile routes to M6 and has its supply pins
+  on M6 straps.
+
+Tracks
+  Long horizontal buses use all of M6 (64 nm pitch) and half of M4 (48 nm
+  pitch), with the other half of M4 and all of M2 left for local wiring.
+  That is 26.0 tracks a micron, or 19.5 wires a micron at 75% use.
+
+  ===========  ==================================  =======  ========
+  Region       Wires                               Needed   Drawn
+  ===========  ==================================  =======  ========
+  Spine        2 x 670 (two row buses)             68.6 um  69.1 um
+  North strip  280 collector + 64 hit path         17.6 um  25.9 um
+  South strip  280 collector                       14.3 um  25.9 um
+  ===========  ==================================  =======  ========
+
+Outline
+  The west region is 129.6 um wide, the channels between tiles 8.64 um and
+  the east margin 10.8 um. For ``TILES`` of 12 the top is 917.1 by 302.4
+  um (3.03:1), with rows of six tiles. At 14 or 16 tiles the tile is made
+  narrower and taller at the same area, chosen to keep the outline at
+  3:1.
+
+  =========  ===========  =============  ==================
+  ``TILES``  Row          Tile (um)      Top (um)
+  =========  ===========  =============  ==================
+  12         6 tiles      122.3 x 88.6   917 x 302 (3.0:1)
+  14         7 tiles      110 x 98       964 x 322 (3.0:1)
+  16         8 tiles      102 x 107      1015 x 338 (3.0:1)
+  =========  ===========  =============  ==================
+
+Macros
+  The north row is placed R0 with its spine edge to the south, and the
+  south row is mirrored (MX). ``ray0``, ``ray1``, ``ray2`` and ``hit``
+  stand in two mirrored pairs in the west region, centred on the spine with
+  their pin edges facing a 12.1 um channel. ``stack0`` and ``stack1`` sit at
+  the north-west corner and ``stack2`` and ``stack3`` at the south-west, in
+  the same pairing. Every macro has a 2 um halo.
+
+Pins
+  ``ray_*``, ``fetch*`` and ``fill*`` are on the west edge, with ``clk`` and
+  ``rst_n`` at the spine. ``hit_*`` is on the east edge, and ``axi_*`` and
+  ``scan_*`` are on the south edge.
+
+Power grid
+  The tile has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch. The
+  top has M5, M6 and M7 straps at 10.8 um outside the tiles and a mesh of
+  1.6 um M8 and M9 straps at 21.6 um, with supply pins on M9. The tiles'
+  M6 pins join the top's M7, and the SRAMs' M4 pins join M5. Vias between
+  M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 0.114 um, to
+  keep the via spacing rules.
+
+Partition budget
+  Every tile port is registered at the tile edge. An input leaves the
+  spine register (about 60 ps) and crosses up to 600 um of repeated row
+  wire (about 45 ps per 100 um at the slow corner), so the tile is given
+  an input delay of 750 ps and keeps 465 ps after uncertainty for its own
+  port buffer, wire and setup. An output leaves from the edge register and
+  crosses the strip into a collector register, and is given 750 ps
+  outside as well. The minimum input delay is 30 ps, the earliest spine
+  register at the fast corner. In scan shift both delays are 2,500 ps.
+
+Clocking
+  ``clk`` enters at the west end of the spine and will run as a trunk
+  along it, with a tap for each tile column. ``axi_clk`` is balanced to
+  ``clk`` at the top, since the two are timed as synchronous. The tile's
+  timing views are written with no driving cell on its clock, one corner a
+  session, and the top's tree is built to the insertion delay that they
+  give. SRAM clock pins hang on the register tree.
