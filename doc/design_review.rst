@@ -142,3 +142,16 @@ from our own work on the specification.
      - minor
      - ``work_ray`` is 136 bits, half of the sideband with each beat.
      - Every run, through the tiles
+   * - S6
+     - The triangle engine's 46 operations, at one issue a cycle with a
+       four-cycle result and a new triangle every 48 cycles, leave at most
+       two empty slots in the 48-cycle frame, and the determinant's
+       neighbourhood needs more. No schedule reaches the port within 60
+       cycles.
+     - serious
+     - None within the plan's one multiply-add at 48 cycles. The engine
+       runs a 65-cycle schedule and the item stays open with three
+       attempts recorded.
+     - ``checks/tile_latency.py`` (fails, listed as open), and the top's
+       assertion that every triangle result arrives exactly 65 cycles
+       after its first beat
