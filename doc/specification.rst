@@ -380,9 +380,13 @@ Intake
 
 Stack units
   Each half has one stack unit over two banks (bank = slot bits 7:6, word
-  = slot bits 5:0). A pop reads the stack word, and every result rewrites
-  it with a read-modify-write in the cycles that the dispatcher reserved
-  for it. The word carries its own mode and depth, so slot registers hold
+  = slot bits 5:0). A pop reads the stack word and holds its bank for two
+  cycles. A node result, and a triangle result of a ray in restart mode,
+  rewrite the word with a read-modify-write in the cycles that the
+  dispatcher reserved for them. A pop that takes a triangle in stack mode
+  writes the lowered depth back in its second cycle and notes in a slot
+  flag whether the stack is now empty, so that triangle's result only
+  frees or completes the ray and never touches the bank. The word carries its own mode and depth, so slot registers hold
   only a few flags. In stack mode, entry ``i`` is at bits ``32i`` upward,
   bit 30 of entry 0 is 0 (the mode), and bit 30 of entries 4 to 7 holds
   the depth. Those bits can be borrowed because a stored reference is
@@ -409,20 +413,26 @@ Fill buffers and dispatcher
   The dispatcher starts at most one complete item a cycle. It keeps a
   timer for each tile and engine, exact because tile latencies are fixed,
   and binds the item to the lowest-numbered tile of its row whose engine
-  of that kind can accept it two cycles later. It reads the ray's words
+  of that kind can accept it two cycles later, preferring for a triangle
+  an engine that is exactly at its 48-cycle interval. A per-row result
+  calendar keeps node results and restart-mode triangle results from
+  meeting on a stack bank. It reads the ray's words
   from the ray and hit SRAMs, then sends beat 0 and beat 1 down the row's
   spine on consecutive cycles with the sideband halves and that tile's
   valid. An item whose row has no free engine waits, and the other item of
   the same buffer may go first. Intake writes, hit writes and completion
-  reads take dispatcher cycles of their own.
+  reads take dispatcher cycles of their own. They use cycles in which no
+  item can start, and each goes first once it has waited 31 cycles. A hit
+  write also goes at once when another triangle result of its half is
+  close or a completion read waits, and no item start or completion read
+  of a slot passes that slot's pending hit write.
 
 Collectors and results
   The north and south collectors take the results of their row and queue
-  them for the stack unit of that half, which pushes node children or
-  advances the trail. Triangle hits are written to the hit SRAM. Hit
-  writes take the dispatcher's first priority and every hit SRAM read
-  waits for pending hit writes, so a ray's next item always sees its new
-  ``tmax``. A tile drives its result fields to zero while their valid is
+  them for the stack unit of that half in one node register and one
+  triangle register, and the stack unit pushes node children or advances
+  the trail. Triangle hits are written to the hit SRAM before the ray's
+  next read of it, so a ray's next item always sees its new ``tmax``. A tile drives its result fields to zero while their valid is
   low, so a collector only ORs the buses of its row.
 
 Hit port

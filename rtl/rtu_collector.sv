@@ -1,8 +1,9 @@
 // Result collector of one row
-// The dispatcher's calendar lets at most one result of the row, node or triangle, reach the tiles' outputs in a
-// cycle, and a tile's result fields read zero while their valid is low, so the collector ORs the row's buses
-// into one register rather than queueing or selecting. The slot also leaves unregistered, to address the
-// stack bank read in the same cycle.
+// A row starts items at least two cycles apart, so at most one node result and at most one triangle result of
+// the row reach the tiles' outputs in a cycle. A tile's result fields read zero while their valid is low, so
+// the collector ORs the row's node buses into one register and its triangle buses into another, rather than
+// queueing or selecting. The slot of a calendar result also leaves unregistered, to address the stack bank read
+// in the same cycle.
 module rtu_collector import rtu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -19,67 +20,89 @@ module rtu_collector import rtu_pkg::*; (
   input  logic [ROW_TILES-1:0][31:0] tri_v,
   input  logic [ROW_TILES-1:0][31:0] tri_prim,
 
-  output logic arrive_any,
+  output logic arrive_node,
+  output logic arrive_tri,
   output logic [6:0] arrive_slot,
 
-  output logic result_valid,
-  output logic result_kind,
-  output logic [6:0] result_slot,
-  output logic [2:0] result_count,
-  output logic result_hit,
-  output logic [127:0] result_payload
+  output logic node_result_valid,
+  output logic [6:0] node_result_slot,
+  output logic [2:0] node_result_count,
+  output logic [127:0] node_result_children,
+  output logic tri_result_valid,
+  output logic [6:0] tri_result_slot,
+  output logic tri_result_hit,
+  output logic [127:0] tri_result_payload
 );
 
   // select
-  logic any;
-  logic kind;
-  logic [6:0] slot;
+  logic node_any;
+  logic tri_any;
+  logic [6:0] node_slot;
+  logic [6:0] tri_slot;
   logic [2:0] count;
   logic hit;
+  logic [127:0] children;
   logic [127:0] payload;
 
   always_comb begin
-    any = |node_valid || |tri_valid;
-    kind = |tri_valid;
-    slot = '0;
+    node_any = |node_valid;
+    tri_any = |tri_valid;
+    node_slot = '0;
+    tri_slot = '0;
     count = '0;
     hit = 1'b0;
+    children = '0;
     payload = '0;
     for (int i = 0; i < ROW_TILES; i++) begin
-      slot = slot | node_tag[i][6:0] | tri_tag[i][6:0];
+      node_slot = node_slot | node_tag[i][6:0];
+      tri_slot = tri_slot | tri_tag[i][6:0];
       count = count | node_count[i];
       hit = hit | tri_hit[i];
-      payload = payload | node_children[i] | {tri_v[i], tri_u[i], tri_prim[i], tri_t[i]};
+      children = children | node_children[i];
+      payload = payload | {tri_v[i], tri_u[i], tri_prim[i], tri_t[i]};
     end
   end
 
-  assign arrive_any = any;
-  assign arrive_slot = slot;
+  // a node result always goes to the stack bank, a triangle result only when no node stands beside it
+  assign arrive_node = node_any;
+  assign arrive_tri = tri_any;
+  assign arrive_slot = node_any ? node_slot : tri_slot;
 
-  // collector register
-  // The payload is held inverted: our flops have only an inverted output, and the stack unit and the hit
-  // write register then take it without an inverter per bit.
+  // collector registers
+  // The wide fields are held inverted: our flops have only an inverted output, and the stack unit and the hit
+  // write register then take them without an inverter per bit.
+  logic [127:0] children_n_q;
   logic [127:0] payload_n_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) result_valid <= 1'b0;
-    else result_valid <= any;
+    if (!rst_n) begin
+      node_result_valid <= 1'b0;
+      tri_result_valid <= 1'b0;
+    end else begin
+      node_result_valid <= node_any;
+      tri_result_valid <= tri_any;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (any) begin
-      result_kind <= kind;
-      result_slot <= slot;
-      result_count <= count;
-      result_hit <= hit;
+    if (node_any) begin
+      node_result_slot <= node_slot;
+      node_result_count <= count;
+      children_n_q <= ~children;
+    end
+    if (tri_any) begin
+      tri_result_slot <= tri_slot;
+      tri_result_hit <= hit;
       payload_n_q <= ~payload;
     end
   end
 
-  assign result_payload = ~payload_n_q;
+  assign node_result_children = ~children_n_q;
+  assign tri_result_payload = ~payload_n_q;
 
-  // the register is a queue of one entry: it overflows if two results meet
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({node_valid, tri_valid}));
+  // each register is a queue of one entry: it overflows if two results of its kind meet
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(node_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(tri_valid));
 
   // idle result buses read zero
   for (genvar i = 0; i < ROW_TILES; i++) begin : g_idle

@@ -1,9 +1,11 @@
 // Dispatcher: one SRAM operation a cycle on the ray and hit SRAMs, and item starts down the two row spines
-// In cycle A it picks a hit write, a completion read, an intake write or an item start, in that order, and
-// drives the SRAMs. An item goes to the lowest tile of its row whose engine timer allows a first beat in A + 2,
-// and only if the row's result calendar leaves its result a cycle of its own and keeps it off the bank of a
-// neighbouring result. In A + 1 the ray words arrive and beat 0 enters the spine register, and beat 1 follows
-// in A + 2, so the two rows can alternate and start an item in every cycle.
+// In cycle A it picks a hit write, a completion read, an intake write or an item start and drives the SRAMs.
+// Item starts come first, and the other operations fill the cycles in which no item can start, unless they
+// must go now. An item goes to a tile of its row whose engine timer allows a first beat in A + 2. A node,
+// or a triangle of a ray in restart mode, goes only if the row's result calendar leaves its result a cycle of
+// its own and keeps it off the bank of a neighbouring calendar result, because its result rewrites the stack
+// word. In A + 1 the ray words arrive and beat 0 enters the spine register, and beat 1 follows in A + 2, so
+// the two rows can alternate and start an item in every cycle.
 module rtu_dispatcher import rtu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -12,6 +14,7 @@ module rtu_dispatcher import rtu_pkg::*; (
   input  logic [1:0][1:0] item_valid,
   input  logic [1:0][1:0] item_kind,
   input  logic [1:0][1:0][6:0] item_slot,
+  input  logic [1:0][1:0] item_restart,
   input  logic [1:0] item_older,
   output logic [1:0] take_valid,
   output logic [1:0] take_entry,
@@ -32,6 +35,8 @@ module rtu_dispatcher import rtu_pkg::*; (
   output logic [1:0] arrive_bank,
   output logic [1:0] arrive_next_valid,
   output logic [1:0] arrive_next_bank,
+  output logic [1:0] arrive_after_valid,
+  output logic [1:0] arrive_after_bank,
 
   // intake writes
   input  logic write_request,
@@ -41,6 +46,7 @@ module rtu_dispatcher import rtu_pkg::*; (
 
   // hit writes
   input  logic [1:0] hit_request,
+  input  logic [1:0] hit_near,
   input  logic [1:0][6:0] hit_slot,
   input  logic [1:0][127:0] hit_data,
   output logic [1:0] hit_grant,
@@ -103,8 +109,8 @@ module rtu_dispatcher import rtu_pkg::*; (
     end
   end
 
-  // result calendars: entry k of bank b is set when a result of the row for a slot in bank b reaches the
-  // tile outputs k cycles ahead
+  // result calendars: entry k of bank b is set when a calendar result of the row for a slot in bank b reaches
+  // the tile outputs k cycles ahead
   logic [1:0][CAL-1:0] cal_q [2];
   logic [CAL-1:0] cal_any [2];
   logic [1:0][1:0] node_slot_free;
@@ -120,6 +126,8 @@ module rtu_dispatcher import rtu_pkg::*; (
     assign arrive_bank[r] = cal_q[r][1][0];
     assign arrive_next_valid[r] = cal_any[r][1];
     assign arrive_next_bank[r] = cal_q[r][1][1];
+    assign arrive_after_valid[r] = cal_any[r][2];
+    assign arrive_after_bank[r] = cal_q[r][1][2];
   end
 
   // item choice
@@ -139,6 +147,7 @@ module rtu_dispatcher import rtu_pkg::*; (
   logic pick_row;
   logic pick_entry;
   logic pick_kind;
+  logic pick_restart;
   logic [6:0] pick_slot;
   logic [ROW_TILES-1:0] pick_able;
   logic [ROW_TILES-1:0] pick_tile;
@@ -159,8 +168,9 @@ module rtu_dispatcher import rtu_pkg::*; (
         kind = item_kind[r][e];
         bank = item_slot[r][e][6];
         eligible[r][e] = item_valid[r][e] && !(cmd_valid_q && cmd_row_q == 1'(r))
+                         && !(hit_request[r] && item_slot[r][e] == hit_slot[r])
                          && (kind ? |tri_able[r] : |node_able[r] && !tri_waiting[r])
-                         && (kind ? tri_slot_free[r][bank] : node_slot_free[r][bank]);
+                         && (kind ? !item_restart[r][e] || tri_slot_free[r][bank] : node_slot_free[r][bank]);
       end
       if (eligible[r][0] && eligible[r][1] && item_kind[r][0] != item_kind[r][1])
         row_entry[r] = item_kind[r][1] == KIND_TRI;
@@ -176,7 +186,11 @@ module rtu_dispatcher import rtu_pkg::*; (
   assign pick_entry = row_entry[pick_row];
   assign pick_kind = item_kind[pick_row][pick_entry];
   assign pick_slot = item_slot[pick_row][pick_entry];
-  assign pick_able = pick_kind ? tri_able[pick_row] : node_able[pick_row];
+  assign pick_restart = item_restart[pick_row][pick_entry];
+
+  // A triangle engine at its exact interval goes first, because passing it over loses it for 12 cycles.
+  assign pick_able = pick_kind ? (|tri_exact[pick_row] ? tri_exact[pick_row] : tri_able[pick_row])
+                     : node_able[pick_row];
 
   always_comb begin
     pick_tile = '0;
@@ -193,11 +207,35 @@ module rtu_dispatcher import rtu_pkg::*; (
   logic go_item;
   logic [7:0] address;
 
-  assign go_hit0 = hit_request[0];
-  assign go_hit1 = hit_request[1] && !hit_request[0];
-  assign go_comp = comp_request && hit_request == 2'b00;
-  assign go_write = write_request && hit_request == 2'b00 && !comp_request;
-  assign go_item = |row_eligible && hit_request == 2'b00 && !comp_request && !write_request;
+  // A hit write waits for a cycle in which no item can start, and goes at once when a triangle result of its
+  // half is near (it would replace the request) or a completion read waits. An item of the same slot waits for
+  // it, so every hit SRAM read of a slot still follows that slot's hit writes.
+  logic [1:0] hit_due;
+
+  assign hit_due = hit_request & (hit_near | {2{comp_request || !(|row_eligible)}});
+  assign go_hit0 = hit_due[0];
+  assign go_hit1 = hit_due[1] && !hit_due[0];
+
+  // Completion reads and intake writes also take cycles in which no item can start, and go ahead of items
+  // only once they have waited OP_PATIENCE cycles.
+  localparam int OP_PATIENCE = 31;
+
+  logic [4:0] op_wait_q;
+  logic op_urgent;
+  logic op_turn;
+
+  assign op_urgent = op_wait_q == 5'(OP_PATIENCE);
+  assign op_turn = hit_due == 2'b00 && (op_urgent || !(|row_eligible));
+
+  assign go_comp = comp_request && op_turn && hit_request == 2'b00;
+  assign go_write = write_request && op_turn && !go_comp;
+  assign go_item = |row_eligible && hit_due == 2'b00 && !go_comp && !go_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) op_wait_q <= '0;
+    else if (go_comp || go_write || !(comp_request || write_request)) op_wait_q <= '0;
+    else if (!op_urgent) op_wait_q <= op_wait_q + 1'b1;
+  end
 
   always_comb begin
     if (go_hit0) address = {1'b0, hit_slot[0]};
@@ -287,7 +325,7 @@ module rtu_dispatcher import rtu_pkg::*; (
           cal_q[r][b] <= {1'b0, cal_q[r][b][CAL-1:1]};
           if (go_item && pick_row == 1'(r) && pick_slot[6] == 1'(b)) begin
             if (pick_kind == KIND_NODE) cal_q[r][b][NODE_POS-1] <= 1'b1;
-            else cal_q[r][b][TRI_POS-1] <= 1'b1;
+            else if (pick_restart) cal_q[r][b][TRI_POS-1] <= 1'b1;
           end
         end
       end
@@ -349,5 +387,10 @@ module rtu_dispatcher import rtu_pkg::*; (
 
   // a row never carries two beats in one cycle
   assert property (@(posedge clk) disable iff (!rst_n) !(cmd_valid_q && second_valid_q[cmd_row_q]));
+
+  // a hit SRAM read never passes a pending hit write of its slot
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(go_item && hit_request[pick_row] && pick_slot == hit_slot[pick_row]));
+  assert property (@(posedge clk) disable iff (!rst_n) go_comp |-> hit_request == 2'b00);
 
 endmodule

@@ -23,12 +23,14 @@ module rtu_fill_buffer import rtu_pkg::*; #(
   output logic [6:0] check_slot,
   input  logic check_outstanding,
   input  logic check_kind,
+  input  logic check_restart,
   output logic check_clear,
 
   // dispatcher
   output logic [1:0] item_valid,
   output logic [1:0] item_kind,
   output logic [1:0][6:0] item_slot,
+  output logic [1:0] item_restart,
   output logic item_older,
   input  logic take_valid,
   input  logic take_entry,
@@ -76,6 +78,7 @@ module rtu_fill_buffer import rtu_pkg::*; #(
   logic [1:0] complete_q;
   logic [1:0] sent_q;
   logic [1:0] kind_q;
+  logic [1:0] restart_q;
   logic [6:0] slot_q [2];
   logic [511:0] head_n_q [2];
   logic [TAIL_BITS-1:0] tail_n_q [2];
@@ -132,6 +135,7 @@ module rtu_fill_buffer import rtu_pkg::*; #(
     end
     if (head_write) begin
       kind_q[target] <= tag_q[8];
+      restart_q[target] <= check_restart;
       slot_q[target] <= tag_q[6:0];
       older_q <= head_full_q[!target] ? !target : target;
     end
@@ -147,6 +151,7 @@ module rtu_fill_buffer import rtu_pkg::*; #(
     assign item_valid[e] = (complete_q[e] || (tail_write && fill_entry_q == e)) && !sent_q[e];
     assign item_kind[e] = kind_q[e];
     assign item_slot[e] = slot_q[e];
+    assign item_restart[e] = restart_q[e];
   end
 
   assign item_older = older_q;

@@ -1,9 +1,10 @@
 // Stack unit of one half: pops, pushes and the restart trail over the half's two stack banks
-// Results take the banks first. A result is read in the cycle it stands at the tiles' outputs and merged and
-// written one cycle later, when the collector register holds it, and the dispatcher's result calendar keeps two
-// results of the row off one bank in adjacent cycles. Pops use the cycles that the results leave free. Every
-// result rewrites the word, because the word carries the ray's mode and depth, and a fresh ray's first pop
-// writes the initial word instead of reading one.
+// Calendar results (nodes, and triangles of rays in restart mode) take the banks first. Such a result is read in
+// the cycle it stands at the tiles' outputs and merged and written one cycle later, when the collector register
+// holds it, and the dispatcher's calendar keeps two of them off one bank in adjacent cycles. Pops use the cycles
+// that these results leave free. A pop that takes a triangle in stack mode writes the lowered depth back at
+// once and notes whether the stack is now empty, so that triangle's result never needs the bank. A fresh
+// ray's first pop writes the initial word instead of reading one.
 module rtu_stack_unit import rtu_pkg::*; #(
   parameter logic HALF = 1'b0
 ) (
@@ -11,18 +12,23 @@ module rtu_stack_unit import rtu_pkg::*; #(
   input  logic rst_n,
   input  logic [31:0] root,
 
-  // results from the collector, and the calendar entry for the next cycle
+  // results from the collector, and the calendar entries for this cycle and the next two
   input  logic arrive_valid,
   input  logic arrive_bank,
   input  logic arrive_next_valid,
   input  logic arrive_next_bank,
+  input  logic arrive_after_valid,
+  input  logic arrive_after_bank,
+  input  logic arrive_node,
   input  logic [6:0] arrive_slot,
-  input  logic result_valid,
-  input  logic result_kind,
-  input  logic [6:0] result_slot,
-  input  logic [2:0] result_count,
-  input  logic result_hit,
-  input  logic [127:0] result_payload,
+  input  logic node_result_valid,
+  input  logic [6:0] node_result_slot,
+  input  logic [2:0] node_result_count,
+  input  logic [127:0] node_result_children,
+  input  logic tri_result_valid,
+  input  logic [6:0] tri_result_slot,
+  input  logic tri_result_hit,
+  input  logic [127:0] tri_result_payload,
 
   // slot state
   input  logic [127:0] ready_vector,
@@ -33,8 +39,13 @@ module rtu_stack_unit import rtu_pkg::*; #(
   output logic commit_valid,
   output logic [6:0] commit_slot,
   output logic commit_kind,
+  output logic commit_last,
+  output logic state_valid,
+  output logic [6:0] state_slot,
   output logic state_set_restart,
   output logic state_set_done,
+  output logic tri_state_valid,
+  output logic [6:0] tri_state_slot,
 
   // hit writes
   output logic hit_request,
@@ -71,6 +82,23 @@ module rtu_stack_unit import rtu_pkg::*; #(
     return 32 * (4 + k) + 30;
   endfunction
 
+  // merge stage: the node register, or a restart-mode triangle that the calendar gave the bank
+  logic tri_merge_q;
+  logic result_valid;
+  logic result_kind;
+  logic [6:0] result_slot;
+  logic [2:0] result_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) tri_merge_q <= 1'b0;
+    else tri_merge_q <= arrive_valid && !arrive_node;
+  end
+
+  assign result_valid = node_result_valid || tri_merge_q;
+  assign result_kind = node_result_valid ? KIND_NODE : KIND_TRI;
+  assign result_slot = node_result_valid ? node_result_slot : tri_result_slot;
+  assign result_count = node_result_valid ? node_result_count : 3'd0;
+
   // result decode
   logic [255:0] result_word;
   logic [31:0] child [4];
@@ -84,7 +112,7 @@ module rtu_stack_unit import rtu_pkg::*; #(
   assign result_word = result_slot[6] ? bank1_rdata : bank0_rdata;
 
   for (genvar i = 0; i < 4; i++) begin : g_child
-    assign child[i] = result_payload[32*i +: 32];
+    assign child[i] = node_result_children[32*i +: 32];
   end
 
   // a triangle result has a count of zero, so it leaves the stack as a push of nothing
@@ -210,15 +238,21 @@ module rtu_stack_unit import rtu_pkg::*; #(
   // A ray entering restart mode still has a stack word, whose bits 39:32 are part of entry 1 and not a level,
   // so only a ray already in restart mode can finish at level 0.
   assign next_done = push_mode ? depth_sum == 5'd0 : trail_mode && result_kind == KIND_NODE && level == 8'd0;
+  assign state_valid = result_valid;
+  assign state_slot = result_slot;
   assign state_set_restart = enter_restart;
   assign state_set_done = next_done;
   assign ev_restart = result_valid && enter_restart;
+
+  // a stack-mode triangle result only frees the ray, or completes it when its pop emptied the stack
+  assign tri_state_valid = tri_result_valid && !tri_merge_q;
+  assign tri_state_slot = tri_result_slot;
 
   // hit write request, one per half
   logic hit_valid_q;
   logic hit_load;
 
-  assign hit_load = result_valid && result_kind == KIND_TRI && result_hit;
+  assign hit_load = tri_result_valid && tri_result_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) hit_valid_q <= 1'b0;
@@ -227,8 +261,8 @@ module rtu_stack_unit import rtu_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (hit_load) begin
-      hit_slot <= result_slot;
-      hit_data <= result_payload;
+      hit_slot <= tri_result_slot;
+      hit_data <= tri_result_payload;
     end
   end
 
@@ -243,7 +277,10 @@ module rtu_stack_unit import rtu_pkg::*; #(
   logic p2_fresh_q;
   logic [1:0] result_read;
   logic [1:0] result_hold;
+  logic [1:0] arrive_next_on;
+  logic [1:0] arrive_after_on;
   logic [1:0] bank_free_next;
+  logic p1_bank;
   logic [127:0] ready_masked;
   logic ready_any;
   logic [6:0] ready_index;
@@ -253,11 +290,20 @@ module rtu_stack_unit import rtu_pkg::*; #(
   assign result_read[1] = arrive_valid && arrive_bank;
   assign result_hold[0] = result_valid && !result_slot[6];
   assign result_hold[1] = result_valid && result_slot[6];
-  assign p1_go = p1_valid_q && !result_read[p1_slot_q[6]] && !result_hold[p1_slot_q[6]];
+  assign arrive_next_on = {arrive_next_valid && arrive_next_bank, arrive_next_valid && !arrive_next_bank};
+  assign arrive_after_on = {arrive_after_valid && arrive_after_bank, arrive_after_valid && !arrive_after_bank};
 
-  // pick a ray whose bank the results leave free in the next cycle, so a pop rarely waits in P1
-  assign bank_free_next[0] = !(arrive_next_valid && !arrive_next_bank) && !result_read[0];
-  assign bank_free_next[1] = !(arrive_next_valid && arrive_next_bank) && !result_read[1];
+  // A pop reads its bank in P1 and may write it in P2, so it needs the bank in both cycles, and the pop ahead
+  // of it in P2 keeps it off that pop's bank.
+  assign p1_bank = p1_slot_q[6];
+  assign p1_go = p1_valid_q && !result_read[p1_bank] && !result_hold[p1_bank] && !arrive_next_on[p1_bank]
+                 && !(p2_valid_q && p2_slot_q[6] == p1_bank);
+
+  // pick a ray whose bank is free in the next two cycles, so a pop rarely waits in P1
+  for (genvar b = 0; b < 2; b++) begin : g_bank_free
+    assign bank_free_next[b] = !arrive_next_on[b] && !result_read[b] && !arrive_after_on[b]
+                               && !(p1_valid_q && p1_bank == 1'(b));
+  end
   assign ready_masked = ready_vector & {{64{bank_free_next[1]}}, {64{bank_free_next[0]}}};
 
   rtu_first_one #(.WIDTH(128)) ready_first (
@@ -318,42 +364,67 @@ module rtu_stack_unit import rtu_pkg::*; #(
 
   assign pop_item = p2_fresh_q ? root : pop_entry;
 
+  // a triangle taken in stack mode: lower the depth now, and note an emptied stack
+  logic pop_triangle;
+  logic [3:0] pop_depth_less;
+
+  assign pop_triangle = p2_valid_q && !p2_fresh_q && !pop_restart && pop_entry[31];
+  assign pop_depth_less = pop_depth - 4'd1;
+
   assign fetch_push = p2_valid_q;
   assign fetch_entry = {pop_item[31], pop_item[29:0], HALF, p2_slot_q};
   assign commit_valid = p2_valid_q;
   assign commit_slot = p2_slot_q;
   assign commit_kind = pop_item[31];
+  assign commit_last = pop_triangle && pop_depth_less == 4'd0;
 
   // bank ports
   logic [1:0] pop_access;
+  logic [1:0] pop_write;
+  logic [1:0][255:0] bank_rdata;
   logic [1:0][255:0] bank_wdata;
 
   assign pop_access[0] = p1_go && !p1_slot_q[6];
   assign pop_access[1] = p1_go && p1_slot_q[6];
+  assign pop_write[0] = pop_triangle && !p2_slot_q[6];
+  assign pop_write[1] = pop_triangle && p2_slot_q[6];
+  assign bank_rdata = {bank1_rdata, bank0_rdata};
 
-  // a fresh ray's first word: stack mode, depth 1 (the root, which its pop takes without reading)
+  // Outside a result's write, a bank writes back the word it read, with stack mode and a new depth: the lowered
+  // one after a triangle pop, or 1 for a fresh ray (the root, which its pop takes without reading).
   for (genvar b = 0; b < 2; b++) begin : g_bank_data
     always_comb begin
-      bank_wdata[b] = write_word;
+      bank_wdata[b] = result_hold[b] ? write_word : bank_rdata[b];
       if (!result_hold[b]) begin
         bank_wdata[b][MODE_BIT] = 1'b0;
-        for (int k = 0; k < 4; k++) bank_wdata[b][depth_bit(k)] = k == 0;
+        for (int k = 0; k < 4; k++) bank_wdata[b][depth_bit(k)] = pop_access[b] ? k == 0 : pop_depth_less[k];
       end
     end
   end
 
-  assign bank0_ce = result_read[0] || result_hold[0] || pop_access[0];
-  assign bank0_we = result_hold[0] || (pop_access[0] && pop_fresh);
-  assign bank0_addr = result_hold[0] ? result_slot[5:0] : result_read[0] ? arrive_slot[5:0] : p1_slot_q[5:0];
+  assign bank0_ce = result_read[0] || result_hold[0] || pop_access[0] || pop_write[0];
+  assign bank0_we = result_hold[0] || (pop_access[0] && pop_fresh) || pop_write[0];
+  assign bank0_addr = result_hold[0] ? result_slot[5:0] : result_read[0] ? arrive_slot[5:0]
+                      : pop_access[0] ? p1_slot_q[5:0] : p2_slot_q[5:0];
   assign bank0_wdata = bank_wdata[0];
-  assign bank1_ce = result_read[1] || result_hold[1] || pop_access[1];
-  assign bank1_we = result_hold[1] || (pop_access[1] && pop_fresh);
-  assign bank1_addr = result_hold[1] ? result_slot[5:0] : result_read[1] ? arrive_slot[5:0] : p1_slot_q[5:0];
+  assign bank1_ce = result_read[1] || result_hold[1] || pop_access[1] || pop_write[1];
+  assign bank1_we = result_hold[1] || (pop_access[1] && pop_fresh) || pop_write[1];
+  assign bank1_addr = result_hold[1] ? result_slot[5:0] : result_read[1] ? arrive_slot[5:0]
+                      : pop_access[1] ? p1_slot_q[5:0] : p2_slot_q[5:0];
   assign bank1_wdata = bank_wdata[1];
 
-  // the calendar keeps a result read off the bank that the previous result writes
-  assert property (@(posedge clk) disable iff (!rst_n) !(result_read[0] && result_hold[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(result_read[1] && result_hold[1]));
+  // one access a bank and cycle: the calendar keeps a result read off the bank that the previous result
+  // writes, and pops keep off both
+  for (genvar b = 0; b < 2; b++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0({result_read[b], result_hold[b], pop_access[b], pop_write[b]}));
+  end
+
+  // only a ray in restart mode sends a triangle result through the calendar, and the calendar predicts every
+  // node result
+  assert property (@(posedge clk) disable iff (!rst_n) tri_merge_q |-> tri_result_valid && restart_mode);
+  assert property (@(posedge clk) disable iff (!rst_n) !(tri_merge_q && node_result_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) node_result_valid |-> $past(arrive_valid));
 
   // a stack-mode word is never empty when popped, and a push never passes the stack depth
   assert property (@(posedge clk) disable iff (!rst_n) p2_valid_q && !p2_fresh_q && !pop_restart |-> pop_depth != 4'd0);

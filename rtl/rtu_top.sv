@@ -124,12 +124,18 @@ module rtu_top import rtu_pkg::*; (
   logic [1:0] commit_valid;
   logic [1:0][6:0] commit_slot;
   logic [1:0] commit_kind;
+  logic [1:0] commit_last;
   logic [1:0][6:0] check_slot;
   logic [1:0] check_outstanding;
   logic [1:0] check_kind;
+  logic [1:0] check_restart;
   logic [1:0] check_clear;
+  logic [1:0] state_valid;
+  logic [1:0][6:0] state_slot;
   logic [1:0] state_set_restart;
   logic [1:0] state_set_done;
+  logic [1:0] tri_state_valid;
+  logic [1:0][6:0] tri_state_slot;
   logic [1:0] hit_request;
   logic [1:0][6:0] hit_slot;
   logic [1:0][127:0] hit_write_data;
@@ -147,14 +153,19 @@ module rtu_top import rtu_pkg::*; (
   logic [1:0] arrive_bank;
   logic [1:0] arrive_next_valid;
   logic [1:0] arrive_next_bank;
-  logic [1:0] arrive_any;
+  logic [1:0] arrive_after_valid;
+  logic [1:0] arrive_after_bank;
+  logic [1:0] arrive_node;
+  logic [1:0] arrive_tri;
   logic [1:0][6:0] arrive_slot;
-  logic [1:0] result_valid;
-  logic [1:0] result_kind;
-  logic [1:0][6:0] result_slot;
-  logic [1:0][2:0] result_count;
-  logic [1:0] result_hit;
-  logic [1:0][127:0] result_payload;
+  logic [1:0] node_result_valid;
+  logic [1:0][6:0] node_result_slot;
+  logic [1:0][2:0] node_result_count;
+  logic [1:0][127:0] node_result_children;
+  logic [1:0] tri_result_valid;
+  logic [1:0][6:0] tri_result_slot;
+  logic [1:0] tri_result_hit;
+  logic [1:0][127:0] tri_result_payload;
 
   // stack banks
   logic [3:0] stack_ce;
@@ -167,6 +178,7 @@ module rtu_top import rtu_pkg::*; (
   logic [1:0][1:0] item_valid;
   logic [1:0][1:0] item_kind;
   logic [1:0][1:0][6:0] item_slot;
+  logic [1:0][1:0] item_restart;
   logic [1:0] item_older;
   logic [1:0] take_valid;
   logic [1:0] take_entry;
@@ -180,8 +192,9 @@ module rtu_top import rtu_pkg::*; (
     .fill_valid(fill0_valid), .fill_ready(fill0_ready), .fill_data(fill0_data), .fill_tag(fill0_tag),
     .fill_last(fill0_last),
     .check_slot(check_slot[0]), .check_outstanding(check_outstanding[0]), .check_kind(check_kind[0]),
-    .check_clear(check_clear[0]),
-    .item_valid(item_valid[0]), .item_kind(item_kind[0]), .item_slot(item_slot[0]), .item_older(item_older[0]),
+    .check_restart(check_restart[0]), .check_clear(check_clear[0]),
+    .item_valid(item_valid[0]), .item_kind(item_kind[0]), .item_slot(item_slot[0]), .item_restart(item_restart[0]),
+    .item_older(item_older[0]),
     .take_valid(take_valid[0]), .take_entry(take_entry[0]),
     .read_valid(read_valid[0]), .read_entry(read_entry[0]), .read_last(read_last[0]), .read_data(read_data[0]),
     .empty(fill_empty[0]), .ev_discard(ev_fill_discard[0]), .ev_stall(ev_fill_stall[0])
@@ -192,8 +205,9 @@ module rtu_top import rtu_pkg::*; (
     .fill_valid(fill1_valid), .fill_ready(fill1_ready), .fill_data(fill1_data), .fill_tag(fill1_tag),
     .fill_last(fill1_last),
     .check_slot(check_slot[1]), .check_outstanding(check_outstanding[1]), .check_kind(check_kind[1]),
-    .check_clear(check_clear[1]),
-    .item_valid(item_valid[1]), .item_kind(item_kind[1]), .item_slot(item_slot[1]), .item_older(item_older[1]),
+    .check_restart(check_restart[1]), .check_clear(check_clear[1]),
+    .item_valid(item_valid[1]), .item_kind(item_kind[1]), .item_slot(item_slot[1]), .item_restart(item_restart[1]),
+    .item_older(item_older[1]),
     .take_valid(take_valid[1]), .take_entry(take_entry[1]),
     .read_valid(read_valid[1]), .read_entry(read_entry[1]), .read_last(read_last[1]), .read_data(read_data[1]),
     .empty(fill_empty[1]), .ev_discard(ev_fill_discard[1]), .ev_stall(ev_fill_stall[1])
@@ -211,10 +225,12 @@ module rtu_top import rtu_pkg::*; (
       .ready_vector(ready_vector[h]), .pop_valid(pop_valid[h]), .pop_slot(pop_slot[h]),
       .pop_read_slot(pop_read_slot[h]), .pop_fresh(pop_fresh[h]),
       .commit_valid(commit_valid[h]), .commit_slot(commit_slot[h]), .commit_kind(commit_kind[h]),
+      .commit_last(commit_last[h]),
       .fill_slot(check_slot[h]), .fill_outstanding(check_outstanding[h]), .fill_kind(check_kind[h]),
-      .fill_clear(check_clear[h]),
-      .result_valid(result_valid[h]), .result_slot(result_slot[h]),
+      .fill_restart(check_restart[h]), .fill_clear(check_clear[h]),
+      .result_valid(state_valid[h]), .result_slot(state_slot[h]),
       .result_set_restart(state_set_restart[h]), .result_set_done(state_set_done[h]),
+      .tri_valid(tri_state_valid[h]), .tri_slot(tri_state_slot[h]),
       .done_vector(done_vector[h]), .done_clear(done_clear && done_slot[7] == 1'(h)), .done_slot(done_slot[6:0]),
       .flag_restart(flag_restart[h])
     );
@@ -222,13 +238,20 @@ module rtu_top import rtu_pkg::*; (
     rtu_stack_unit #(.HALF(1'(h))) stack_unit (
       .clk(clk), .rst_n(core_rst_n), .root(root_active),
       .arrive_valid(arrive_valid[h]), .arrive_bank(arrive_bank[h]),
-      .arrive_next_valid(arrive_next_valid[h]), .arrive_next_bank(arrive_next_bank[h]), .arrive_slot(arrive_slot[h]),
-      .result_valid(result_valid[h]), .result_kind(result_kind[h]), .result_slot(result_slot[h]),
-      .result_count(result_count[h]), .result_hit(result_hit[h]), .result_payload(result_payload[h]),
+      .arrive_next_valid(arrive_next_valid[h]), .arrive_next_bank(arrive_next_bank[h]),
+      .arrive_after_valid(arrive_after_valid[h]), .arrive_after_bank(arrive_after_bank[h]),
+      .arrive_node(arrive_node[h]), .arrive_slot(arrive_slot[h]),
+      .node_result_valid(node_result_valid[h]), .node_result_slot(node_result_slot[h]),
+      .node_result_count(node_result_count[h]), .node_result_children(node_result_children[h]),
+      .tri_result_valid(tri_result_valid[h]), .tri_result_slot(tri_result_slot[h]),
+      .tri_result_hit(tri_result_hit[h]), .tri_result_payload(tri_result_payload[h]),
       .ready_vector(ready_vector[h]), .pop_valid(pop_valid[h]), .pop_slot(pop_slot[h]),
       .pop_read_slot(pop_read_slot[h]), .pop_fresh(pop_fresh[h]),
       .commit_valid(commit_valid[h]), .commit_slot(commit_slot[h]), .commit_kind(commit_kind[h]),
+      .commit_last(commit_last[h]),
+      .state_valid(state_valid[h]), .state_slot(state_slot[h]),
       .state_set_restart(state_set_restart[h]), .state_set_done(state_set_done[h]),
+      .tri_state_valid(tri_state_valid[h]), .tri_state_slot(tri_state_slot[h]),
       .hit_request(hit_request[h]), .hit_slot(hit_slot[h]), .hit_data(hit_write_data[h]),
       .hit_grant(hit_grant[h]),
       .fetch_free(fetch_free[h]), .fetch_push(fetch_push[h]), .fetch_entry(fetch_entry[h]),
@@ -308,15 +331,16 @@ module rtu_top import rtu_pkg::*; (
 
   rtu_dispatcher dispatcher (
     .clk(clk), .rst_n(core_rst_n),
-    .item_valid(item_valid), .item_kind(item_kind), .item_slot(item_slot), .item_older(item_older),
-    .take_valid(take_valid), .take_entry(take_entry),
+    .item_valid(item_valid), .item_kind(item_kind), .item_slot(item_slot), .item_restart(item_restart),
+    .item_older(item_older), .take_valid(take_valid), .take_entry(take_entry),
     .read_valid(read_valid), .read_entry(read_entry), .read_last(read_last),
     .beat_load(beat_load), .beat_last(beat_last), .beat_tile(beat_tile), .beat_kind(beat_kind),
     .beat_tag(beat_tag), .beat_side(beat_side),
     .arrive_valid(arrive_valid), .arrive_bank(arrive_bank),
     .arrive_next_valid(arrive_next_valid), .arrive_next_bank(arrive_next_bank),
+    .arrive_after_valid(arrive_after_valid), .arrive_after_bank(arrive_after_bank),
     .write_request(write_request), .write_slot(write_slot), .write_ray(write_ray), .write_grant(write_grant),
-    .hit_request(hit_request), .hit_slot(hit_slot), .hit_data(hit_write_data), .hit_grant(hit_grant),
+    .hit_request(hit_request), .hit_near(arrive_tri | tri_result_valid), .hit_slot(hit_slot), .hit_data(hit_write_data), .hit_grant(hit_grant),
     .comp_request(comp_request), .comp_slot(comp_slot), .comp_grant(comp_grant),
     .record_valid(record_valid), .record_data(record_data),
     .ray0_ce(ray0_ce), .ray0_we(ray0_we), .ray0_addr(ray0_addr), .ray0_wdata(ray0_wdata), .ray0_rdata(ray0_rdata),
@@ -400,9 +424,11 @@ module rtu_top import rtu_pkg::*; (
       .node_children(node_children[r]),
       .tri_valid(tri_valid[r]), .tri_tag(tri_tag[r]), .tri_hit(tri_hit[r]),
       .tri_t(tri_t[r]), .tri_u(tri_u[r]), .tri_v(tri_v[r]), .tri_prim(tri_prim[r]),
-      .arrive_any(arrive_any[r]), .arrive_slot(arrive_slot[r]),
-      .result_valid(result_valid[r]), .result_kind(result_kind[r]), .result_slot(result_slot[r]),
-      .result_count(result_count[r]), .result_hit(result_hit[r]), .result_payload(result_payload[r])
+      .arrive_node(arrive_node[r]), .arrive_tri(arrive_tri[r]), .arrive_slot(arrive_slot[r]),
+      .node_result_valid(node_result_valid[r]), .node_result_slot(node_result_slot[r]),
+      .node_result_count(node_result_count[r]), .node_result_children(node_result_children[r]),
+      .tri_result_valid(tri_result_valid[r]), .tri_result_slot(tri_result_slot[r]),
+      .tri_result_hit(tri_result_hit[r]), .tri_result_payload(tri_result_payload[r])
     );
   end
 
@@ -417,8 +443,10 @@ module rtu_top import rtu_pkg::*; (
   logic [1:0][ROW_TILES-1:0] tri_start;
 
   for (genvar r = 0; r < 2; r++) begin : g_check_row
-    // every result reaches the row exactly when the calendar expects it, on the expected bank
-    assert property (@(posedge clk) disable iff (!core_rst_n) arrive_any[r] == arrive_valid[r]);
+    // Every calendar result reaches the row exactly when the calendar expects it, on the expected bank: a node
+    // result, or a triangle result with no node result beside it.
+    assert property (@(posedge clk) disable iff (!core_rst_n) arrive_node[r] |-> arrive_valid[r]);
+    assert property (@(posedge clk) disable iff (!core_rst_n) arrive_valid[r] |-> arrive_node[r] || arrive_tri[r]);
     assert property (@(posedge clk) disable iff (!core_rst_n)
       arrive_valid[r] |-> arrive_slot[r][6] == arrive_bank[r]);
 
@@ -432,8 +460,11 @@ module rtu_top import rtu_pkg::*; (
         |-> node_valid[r][i] && node_tag[r][i] == $past(work_tag[r], NODE_LATENCY));
       assert property (@(posedge clk) disable iff (!core_rst_n)
         node_valid[r][i] |-> $past(node_start[r][i], NODE_LATENCY));
+      // Most triangle results are outside the calendar, so we check them against the start itself. Samples of
+      // the reset 13 cycles apart see any core reset of 16 cycles or more in between.
       assert property (@(posedge clk) disable iff (!core_rst_n)
-        arrive_valid[r] && $past(tri_start[r][i], TRI_LATENCY)
+        $past(tri_start[r][i], TRI_LATENCY) && $past(core_rst_n, TRI_LATENCY) && $past(core_rst_n, 52)
+        && $past(core_rst_n, 39) && $past(core_rst_n, 26) && $past(core_rst_n, 13)
         |-> tri_valid[r][i] && tri_tag[r][i] == $past(work_tag[r], TRI_LATENCY));
       assert property (@(posedge clk) disable iff (!core_rst_n)
         tri_valid[r][i] |-> $past(tri_start[r][i], TRI_LATENCY));
