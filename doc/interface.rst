@@ -118,7 +118,9 @@ Offset   Name                   Acc   Reset    Meaning
 =======  =====================  ====  =======  ==================================
 
 Counters are 32 bits and wrap. ``idle`` is 1 when no ray is in flight, no
-fetch is outstanding and the fill buffers are empty.
+fetch is outstanding and the fill buffers are empty. A buffer that has
+taken beat 0 of a fill and waits for its beat 1 is not empty, even when
+that fill will be discarded.
 
 Every register lives in the core clock domain, reset by ``rst_n``. The AXI
 side passes each access to the core and returns the core's answer, so a

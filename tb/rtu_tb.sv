@@ -191,6 +191,8 @@ module rtu_tb;
   int          l0_latency = 12;
   logic        l0_stall = 1'b0;
   logic        l0_stale = 1'b0;
+  int          l0_stale_gap_north = 0;
+  int          l0_stale_gap_south = 0;
   int          l0_decoys = 0;
   logic        axi_random_ready = 1'b0;
   logic        axi_hold_response = 1'b0;
@@ -221,6 +223,8 @@ module rtu_tb;
   int          north_stale_items;
   int          north_stale_offers;
   int          north_stale_wait;
+  int unsigned north_stale_head;
+  int unsigned north_stale_tail;
   int          north_decoys;
   int          north_reordered;
   int          north_gaps;
@@ -236,6 +240,8 @@ module rtu_tb;
   int          south_stale_items;
   int          south_stale_offers;
   int          south_stale_wait;
+  int unsigned south_stale_head;
+  int unsigned south_stale_tail;
   int          south_decoys;
   int          south_reordered;
   int          south_gaps;
@@ -256,6 +262,7 @@ module rtu_tb;
     .latency          (l0_latency),
     .stall_mode       (l0_stall),
     .stale_enable     (l0_stale),
+    .stale_gap        (l0_stale_gap_north),
     .decoy_limit      (l0_decoys),
     .window           (window_active),
     .fetch_valid      (fetch0_valid),
@@ -275,6 +282,8 @@ module rtu_tb;
     .stale_items      (north_stale_items),
     .stale_offers     (north_stale_offers),
     .stale_wait       (north_stale_wait),
+    .stale_head_cycle (north_stale_head),
+    .stale_tail_cycle (north_stale_tail),
     .decoys           (north_decoys),
     .reordered        (north_reordered),
     .gaps             (north_gaps),
@@ -296,6 +305,7 @@ module rtu_tb;
     .latency          (l0_latency),
     .stall_mode       (l0_stall),
     .stale_enable     (l0_stale),
+    .stale_gap        (l0_stale_gap_south),
     .decoy_limit      (l0_decoys),
     .window           (window_active),
     .fetch_valid      (fetch1_valid),
@@ -315,6 +325,8 @@ module rtu_tb;
     .stale_items      (south_stale_items),
     .stale_offers     (south_stale_offers),
     .stale_wait       (south_stale_wait),
+    .stale_head_cycle (south_stale_head),
+    .stale_tail_cycle (south_stale_tail),
     .decoys           (south_decoys),
     .reordered        (south_reordered),
     .gaps             (south_gaps),
@@ -446,6 +458,13 @@ module rtu_tb;
   int unsigned reset_last_low = 0;
   int          sb_checks = 0;
   int          sb_errors = 0;
+  logic        ready_log [0:63];
+
+  // copies of one ray, added after the case's rays
+  logic         copy_open [0:MAX_RAYS-1];
+  logic [255:0] copy_record [0:MAX_RAYS-1];
+  int           copy_next = 0;
+  int           tag_cursor = 65535;
 
   function automatic void sb_report(input string text);
     sb_errors++;
@@ -484,7 +503,9 @@ module rtu_tb;
       return;
     end
     expected = ray_under_b[index] ? expect_b[index] : expect_a[index];
-    if (record !== expected)
+    if (copy_open[index])
+      copy_record[index] = record;
+    else if (record !== expected)
       sb_report($sformatf("ray %0d (tag %h, root %s) got %s, expected %s", index, record[143:128],
                           ray_under_b[index] ? "B" : "A", describe_record(record), describe_record(expected)));
     ray_state[index] = 8'd2;
@@ -576,6 +597,7 @@ module rtu_tb;
     end
     previous_rst = rst_n;
     previous_ray_ready = ray_ready && rst_n;
+    ready_log[cycle % 64] = ray_ready && rst_n;
 
     // measurement window
     if (window_active)
@@ -633,6 +655,7 @@ module rtu_tb;
     for (int i = 0; i < MAX_RAYS; i++) begin
       ray_state[i] = 8'd0;
       ray_under_b[i] = 1'b0;
+      copy_open[i] = 1'b0;
     end
   end
 
@@ -980,12 +1003,220 @@ module rtu_tb;
           $sformatf("%0d records carry the restarted flag, the case has %0d rays that restart", restarted_records, info[11]));
   endtask
 
+  // FP32 to real, for normal values and zero
+  function automatic real fp_value(input logic [31:0] bits);
+    if (bits[30:23] == 8'd0)
+      return 0.0;
+    return $bitstoreal({bits[31], 11'(int'(bits[30:23]) + 896), bits[22:0], 29'd0});
+  endfunction
+
+  // real to FP32, rounded to nearest even, for values in the normal range
+  function automatic logic [31:0] fp_bits(input real value);
+    logic [63:0] wide;
+    logic [24:0] kept;
+    int          exponent;
+
+    if (value == 0.0)
+      return 32'd0;
+    wide = $realtobits(value);
+    exponent = int'(wide[62:52]) - 896;
+    kept = {2'b01, wide[51:29]};
+    if (wide[28] && (wide[27:0] != '0 || wide[29]))
+      kept = kept + 25'd1;
+    if (kept[24]) begin
+      exponent++;
+      kept = kept >> 1;
+    end
+    return {wide[63], 8'(exponent), kept[22:0]};
+  endfunction
+
+  function automatic real larger_magnitude(input real bound, input real value);
+    if (value < 0.0)
+      value = -value;
+    return value > bound ? value : bound;
+  endfunction
+
+  // A ray along (1, 1, 1) at time 0 that leaves the child's x slab half a 16-bit step before it enters the y
+  // slab, just below a power of two. Only the upward rounding of the far plane makes the child a hit, so a
+  // far plane evaluator that rounds wrongly changes the traversal of the copy that it tests.
+  function automatic logic graze_ray(input logic [1023:0] node, input int child, output logic [511:0] word);
+    logic [31:0] reference;
+    logic [95:0] box;
+    real         low [3];
+    real         high [3];
+    real         frame;
+    real         step;
+    real         largest;
+    real         reach;
+    int          scale;
+
+    word = '0;
+    reference = node[128 + 32 * child +: 32];
+    if (reference[31:30] != 2'd1 && reference[31:30] != 2'd2)
+      return 1'b0;
+    box = node[256 + 96 * child +: 96];
+    largest = 1.0;
+    for (int a = 0; a < 3; a++) begin
+      if (box[24 + 8 * a +: 8] <= box[8 * a +: 8])
+        return 1'b0;
+      frame = fp_value(node[32 * a +: 32]);
+      scale = int'($signed(node[96 + 8 * a +: 8]));
+      step = 1.0;
+      for (int i = 0; i < scale; i++)
+        step = step * 2.0;
+      for (int i = 0; i > scale; i--)
+        step = step / 2.0;
+      low[a] = frame + real'(box[8 * a +: 8]) * step;
+      high[a] = frame + real'(box[24 + 8 * a +: 8]) * step;
+      largest = larger_magnitude(largest, frame);
+      largest = larger_magnitude(largest, low[a]);
+      largest = larger_magnitude(largest, high[a]);
+    end
+    reach = 1.0;
+    while (reach < 4.0 * largest)
+      reach = reach * 2.0;
+
+    word[31:0] = fp_bits(high[0] - (reach - reach / 131072.0));
+    word[63:32] = fp_bits(low[1] - (reach + reach / 65536.0));
+    word[95:64] = fp_bits((low[2] + high[2]) / 2.0 - reach);
+    word[191:96] = {3{32'h3f80_0000}};
+    word[287:192] = {3{32'h3f80_0000}};
+    word[351:320] = 32'h7f80_0000;
+    return 1'b1;
+  endfunction
+
+  // Copies of one ray under new tags, sent together so that they spread over the tiles of both rows. With a
+  // source ray the case's record applies, else the copies must agree. Every copy must fetch the same items
+  // in the same order, since traversal depends only on the scene and the ray.
+  task automatic copy_group(input logic [511:0] word, input int copies, input int source, input string label);
+    int              first;
+    int              used;
+    logic [255:0]    expected;
+    logic [255:0]    reference;
+    logic [255:0]    record;
+    longint unsigned first_trail;
+    int              first_fetches;
+    longint unsigned trail;
+    int              fetches;
+
+    wait_rays_done();
+    north.clear_trails();
+    south.clear_trails();
+    first = ray_count + copy_next;
+    if (first + copies > MAX_RAYS)
+      fatal($sformatf("no room for %0d more copies", copies));
+    for (int j = 0; j < copies; j++) begin
+      while (tag_index[tag_cursor] >= 0)
+        tag_cursor--;
+      tag_index[tag_cursor] = first + j;
+      ray_words[first + j] = word;
+      ray_words[first + j][383:368] = 16'(tag_cursor);
+      ray_state[first + j] = 8'd0;
+      ray_under_b[first + j] = 1'b0;
+      copy_open[first + j] = source < 0;
+      expected = '0;
+      if (source >= 0) begin
+        expected = expect_a[source];
+        expected[143:128] = 16'(tag_cursor);
+      end
+      expect_a[first + j] = expected;
+    end
+    copy_next += copies;
+    push_rays(first, first + copies - 1);
+    wait_rays_done();
+
+    if (source < 0) begin
+      reference = copy_record[first];
+      reference[143:128] = '0;
+      for (int j = 1; j < copies; j++) begin
+        record = copy_record[first + j];
+        record[143:128] = '0;
+        check(record == reference, $sformatf("%s: copy %0d got %s, copy 0 got %s", label, j,
+                                             describe_record(record), describe_record(reference)));
+      end
+    end
+
+    used = 0;
+    first_trail = 0;
+    first_fetches = 0;
+    for (int k = 0; k < 256; k++) begin
+      trail = k < 128 ? north.trail[k] : south.trail[k - 128];
+      fetches = k < 128 ? north.trail_fetches[k] : south.trail_fetches[k - 128];
+      if (fetches > 0) begin
+        if (used == 0) begin
+          first_trail = trail;
+          first_fetches = fetches;
+        end else begin
+          check(trail == first_trail && fetches == first_fetches,
+                $sformatf("%s: slot %0d fetched %0d items (trail %h), another copy %0d (trail %h)",
+                          label, k, fetches, trail, first_fetches, first_trail));
+        end
+        used++;
+      end
+    end
+    check(used == copies, $sformatf("%s: %0d copies fetched on %0d slots", label, copies, used));
+  endtask
+
+  task automatic run_copies();
+    logic [511:0]  word;
+    logic [1023:0] root_line;
+    logic          taken [0:MAX_RAYS-1];
+    int            picked;
+    int            best;
+    int            grazing;
+
+    // rays that hit, copied as they are
+    picked = 0;
+    for (int i = 0; i < ray_count && picked < 3; i += 5) begin
+      if (expect_a[i][144]) begin
+        copy_group(ray_words[i], 12, i, $sformatf("copies of ray %0d", i));
+        picked++;
+      end
+    end
+
+    // the earliest hits, moved to time 2
+    for (int i = 0; i < ray_count; i++)
+      taken[i] = 1'b0;
+    for (picked = 0; picked < 3; picked++) begin
+      best = -1;
+      for (int i = 0; i < ray_count; i++)
+        if (expect_a[i][144] && !taken[i] && (best < 0 || ray_words[i][363:352] < ray_words[best][363:352]))
+          best = i;
+      if (best >= 0) begin
+        taken[best] = 1'b1;
+        word = ray_words[best];
+        word[363:352] = 12'd2;
+        copy_group(word, 12, -1, $sformatf("copies of ray %0d at time 2", best));
+      end
+    end
+
+    // rays grazing the root's children
+    root_line = north.lines[root_a[15:0]];
+    grazing = 0;
+    for (int c = 0; c < 4; c++) begin
+      if (graze_ray(root_line, c, word)) begin
+        copy_group(word, 8, -1, $sformatf("rays grazing child %0d of the root", c));
+        grazing++;
+      end
+    end
+    check(grazing > 0, "no child of the root has a box to graze");
+
+    // counters still follow the ports
+    status_expect_idle();
+    reg_expect(ADDR_RAYS_IN, rays_in);
+    reg_expect(ADDR_HITS_OUT, hits_out);
+    reg_expect(ADDR_NODE_ITEMS, north_nodes + south_nodes);
+    reg_expect(ADDR_TRI_ITEMS, north_triangles + south_triangles);
+    $display("NOTE: %0d copies sent, %0d groups grazing a child of the root", copy_next, grazing);
+  endtask
+
   task automatic run_watertight();
     run_plain("watertight");
     $display("NOTE: %0d of %0d rays aimed into the closed mesh hit it", must_hit_seen, must_hit_expected);
     check(must_hit_expected > 0, "the watertight case has no ray that must hit");
     check(must_hit_checked == must_hit_expected && must_hit_seen == must_hit_expected,
           $sformatf("only %0d of %0d rays aimed into the closed mesh hit it", must_hit_seen, must_hit_expected));
+    run_copies();
   endtask
 
   task automatic run_stalls();
@@ -1029,6 +1260,8 @@ module rtu_tb;
     $display("NOTE: core reset at cycle %0d with %0d rays in flight", cycle, in_flight);
 
     l0_stale = 1'b1;
+    l0_stale_gap_north = 2;
+    l0_stale_gap_south = 40;
     core_reset_request = 1'b1;
     step(16);
     l0_stale = 1'b0;
@@ -1048,9 +1281,28 @@ module rtu_tb;
           $sformatf("the AXI read offered at cycle %0d, right after the core reset, was taken at cycle %0d",
                     register_master.start_cycle[slot], register_master.read_cycle[slot]));
 
-    // stale fills
+    // The south stale fill holds beat 1 back for 40 cycles and the north one for 2, so while no ray is in
+    // flight only the south buffer keeps the unit from being idle.
     stale = north_stale_offers + south_stale_offers;
     check(stale > 0, "no fetch was outstanding at the core reset");
+    id = issued;
+    reg_read(ADDR_STATUS, value);
+    slot = id % RING;
+    begin
+      logic north_held;
+      logic south_held;
+      north_held = north_stale_head != 0 && north_stale_head < register_master.read_cycle[slot]
+                   && (north_stale_tail == 0 || north_stale_tail > register_master.response_seen[slot]);
+      south_held = south_stale_head != 0 && south_stale_head < register_master.read_cycle[slot]
+                   && (south_stale_tail == 0 || south_stale_tail > register_master.response_seen[slot]);
+      check(south_held, "the south stale fill did not stand between its beats during the STATUS read");
+      if (north_held || south_held)
+        check(value[8:0] == 9'd0 && !value[16],
+              $sformatf("STATUS reads %h with a fill half taken (north %b, south %b): expected no ray in flight and not idle",
+                        value, north_held, south_held));
+    end
+    l0_stale_gap_north = 0;
+    l0_stale_gap_south = 0;
     for (int i = 0; i < 200 && north_stale_items + south_stale_items < stale; i++)
       @(negedge clk);
     check(north_stale_items + south_stale_items == stale, "a stale fill was not taken");
@@ -1408,6 +1660,32 @@ module rtu_tb;
     check(register_master.rresp[id % RING] == OKAY, "STATUS read in traffic was not OKAY");
     check(int'(value[8:0]) >= low - 2 && int'(value[8:0]) <= high + 2,
           $sformatf("STATUS shows %0d rays in flight, the bench saw %0d to %0d during the read", value[8:0], low, high));
+    if (low > 2)
+      check(!value[16], $sformatf("STATUS reads idle with %0d to %0d rays in flight", low, high));
+  endtask
+
+  // A root written with no ray in flight is active at the second clk edge after the core takes the write, which
+  // is one edge after the AXI transfer. ray_ready must stay low until that edge has passed, then return.
+  task automatic root_switch_window(input logic [31:0] root);
+    int          id;
+    int          slot;
+    int unsigned taken;
+
+    axi_issue(WRITE, ADDR_BVH_ROOT, root, id);
+    axi_wait(id);
+    slot = id % RING;
+    taken = register_master.write_cycle[slot];
+    while (cycle < taken + 8)
+      @(negedge clk);
+    check(register_master.status[slot] == FINISHED && register_master.bresp[slot] == OKAY,
+          $sformatf("BVH_ROOT write for the activation window: outcome %0d, bresp %0d",
+                    register_master.status[slot], register_master.bresp[slot]));
+    check(!ready_log[(taken + 3) % 64] && !ready_log[(taken + 4) % 64],
+          $sformatf("ray_ready reads %b and %b 3 and 4 cycles after the BVH_ROOT transfer, while the new root is pending",
+                    ready_log[(taken + 3) % 64], ready_log[(taken + 4) % 64]));
+    check(ready_log[(taken + 5) % 64] || ready_log[(taken + 6) % 64],
+          "ray_ready did not return after the new root became active");
+    wait_root_active(root);
   endtask
 
   task automatic run_registers();
@@ -1462,6 +1740,13 @@ module rtu_tb;
       wait_root_active(value);
       status_expect_idle();
     end
+
+    // root activation timing with an enabled, empty unit
+    reg_write(ADDR_CTRL, 32'd1);
+    root_switch_window(root_a);
+    root_switch_window(~root_a);
+    root_switch_window(root_b);
+    reg_write(ADDR_CTRL, 32'd0);
 
     // a write and a read taken together
     same_cycle_access(ADDR_BVH_ROOT, $urandom);

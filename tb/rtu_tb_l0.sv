@@ -11,6 +11,7 @@ module rtu_tb_l0 (
   input  int            latency,
   input  logic          stall_mode,
   input  logic          stale_enable,
+  input  int            stale_gap,
   input  int            decoy_limit,
   input  logic          window,
 
@@ -32,6 +33,8 @@ module rtu_tb_l0 (
   output int            stale_items,
   output int            stale_offers,
   output int            stale_wait,
+  output int unsigned   stale_head_cycle,
+  output int unsigned   stale_tail_cycle,
   output int            decoys,
   output int            reordered,
   output int            gaps,
@@ -54,6 +57,10 @@ module rtu_tb_l0 (
   request_t      queue [$];
   logic [127:0]  outstanding;
 
+  // fetch trail of each slot, read by the sequence
+  longint unsigned trail [0:127];
+  int              trail_fetches [0:127];
+
   logic          busy;
   logic          beat;
   logic          current_stale;
@@ -75,6 +82,13 @@ module rtu_tb_l0 (
       seen[i] = 2'b00;
     end
     $readmemh(path, lines);
+  endtask
+
+  task automatic clear_trails();
+    for (int i = 0; i < 128; i++) begin
+      trail[i] = 0;
+      trail_fetches[i] = 0;
+    end
   endtask
 
   function automatic void report(input string text);
@@ -114,6 +128,8 @@ module rtu_tb_l0 (
     if (outstanding[slot])
       report($sformatf("second fetch for slot %0d while one is outstanding (tag %h)", fetch_tag[7:0], fetch_tag));
     outstanding[slot] = 1'b1;
+    trail[slot] = trail[slot] * 64'd1000003 + {33'd0, fetch_tag[8], fetch_addr};
+    trail_fetches[slot]++;
 
     // children become legal targets
     if (kind == 1'b0) begin
@@ -138,8 +154,11 @@ module rtu_tb_l0 (
   task automatic finish_beat();
     if (!beat) begin
       beat = 1'b1;
-      if (current_stale && stale_wait < 0)
+      if (current_stale && stale_wait < 0) begin
         stale_wait = int'(cycle - stale_offer_cycle);
+        stale_head_cycle = cycle;
+        gap = stale_gap;
+      end
       if (stall_mode && $urandom_range(0, 2) == 0) begin
         gap = $urandom_range(1, 6);
         gaps++;
@@ -148,6 +167,7 @@ module rtu_tb_l0 (
       busy = 1'b0;
       if (current_stale) begin
         stale_items++;
+        stale_tail_cycle = cycle;
       end else if (current_decoy) begin
         decoys++;
       end else begin
@@ -259,6 +279,8 @@ module rtu_tb_l0 (
     stale_items = 0;
     stale_offers = 0;
     stale_wait = -1;
+    stale_head_cycle = 0;
+    stale_tail_cycle = 0;
     decoys = 0;
     decoys_started = 0;
     reordered = 0;
@@ -280,6 +302,7 @@ module rtu_tb_l0 (
     stale_tag = '0;
     stale_index = '0;
     stale_offer_cycle = 0;
+    clear_trails();
   end
 
   always @(posedge clk) begin
@@ -320,6 +343,8 @@ module rtu_tb_l0 (
           current_index = stale_index;
           stale_offers++;
           stale_wait = -1;
+          stale_head_cycle = 0;
+          stale_tail_cycle = 0;
           stale_offer_cycle = cycle;
           $display("NOTE: cycle %0d: fill%0d offers a stale item, tag %h line %h", cycle, port_number, stale_tag, stale_index);
         end
