@@ -300,15 +300,13 @@ module rtu_dispatcher import rtu_pkg::*; (
     end
   end
 
-  // timers and calendars
+  // timer updates
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < TILES; t++) begin
         node_wait_q[t] <= '0;
         tri_since_q[t] <= SINCE_BITS'(TRI_GAP);
       end
-      cal_q[0] <= '0;
-      cal_q[1] <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
         if (go_item && pick_row == 1'(t / ROW_TILES) && pick_tile[t % ROW_TILES] && pick_kind == KIND_NODE)
@@ -320,14 +318,38 @@ module rtu_dispatcher import rtu_pkg::*; (
         else if (tri_since_q[t] < SINCE_BITS'(TRI_GAP))
           tri_since_q[t] <= tri_since_q[t] + 1'b1;
       end
-      for (int r = 0; r < 2; r++) begin
-        for (int b = 0; b < 2; b++) begin
-          cal_q[r][b] <= {1'b0, cal_q[r][b][CAL-1:1]};
-          if (go_item && pick_row == 1'(r) && pick_slot[6] == 1'(b)) begin
-            if (pick_kind == KIND_NODE) cal_q[r][b][NODE_POS-1] <= 1'b1;
-            else if (pick_restart) cal_q[r][b][TRI_POS-1] <= 1'b1;
-          end
-        end
+    end
+  end
+
+  // calendar updates
+  // A calendar shifts only while it holds a result or takes one. Like the slot state, it takes its reset
+  // through the enable and the data, so that each calendar gets a clock gate.
+  logic [1:0] cal_take [2];
+  logic [1:0] cal_load [2];
+  logic [1:0][CAL-1:0] cal_next [2];
+
+  for (genvar r = 0; r < 2; r++) begin : g_cal_load
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      assign cal_take[r][b] = go_item && pick_row == 1'(r) && pick_slot[6] == 1'(b)
+                              && (pick_kind == KIND_NODE || pick_restart);
+      assign cal_load[r][b] = !rst_n || |cal_q[r][b] || cal_take[r][b];
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      for (int b = 0; b < 2; b++) begin
+        cal_next[r][b] = {1'b0, cal_q[r][b][CAL-1:1]};
+        if (cal_take[r][b] && pick_kind == KIND_NODE) cal_next[r][b][NODE_POS-1] = 1'b1;
+        if (cal_take[r][b] && pick_kind == KIND_TRI) cal_next[r][b][TRI_POS-1] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (cal_load[r][b]) cal_q[r][b] <= cal_next[r][b] & {CAL{rst_n}};
       end
     end
   end

@@ -70,9 +70,22 @@ module rtu_intake import rtu_pkg::*; (
     );
   end
 
+  // The free vector is loaded in groups of 16 slots. Like the slot state, it takes its reset through the
+  // group's enable and data, so that each group gets a clock gate.
+  logic [255:0] free_next;
+  logic [15:0] free_load;
+
+  assign free_next = (free_q & ~alloc_hit) | depart_hit;
+
+  for (genvar g = 0; g < 16; g++) begin : g_free_load
+    assign free_load[g] = !rst_n || (write_grant && alloc_slot_q[7:4] == 4'(g))
+                          || (depart_valid && depart_slot[7:4] == 4'(g));
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) free_q <= '1;
-    else free_q <= (free_q & ~alloc_hit) | depart_hit;
+    for (int g = 0; g < 16; g++) begin
+      if (free_load[g]) free_q[g*16 +: 16] <= free_next[g*16 +: 16] | {16{!rst_n}};
+    end
   end
 
   always_comb begin

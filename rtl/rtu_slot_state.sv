@@ -71,27 +71,42 @@ module rtu_slot_state import rtu_pkg::*; (
   rtu_decode tri_decode (.valid(tri_valid), .slot(tri_slot), .onehot(tri_hit));
   rtu_decode done_decode (.valid(done_clear), .slot(done_slot), .onehot(done_hit));
 
-  // control bits
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= '0;
-      outstanding_q <= '0;
-      done_q <= '0;
-    end else begin
-      ready_q <= (ready_q & ~pop_hit) | init_hit | (result_set_done ? '0 : result_hit) | (tri_hit & ~last_q);
-      outstanding_q <= (outstanding_q & ~fill_hit) | commit_hit;
-      done_q <= (done_q & ~done_hit) | (result_set_done ? result_hit : '0) | (tri_hit & last_q);
-    end
-  end
+  // next states
+  logic [127:0] ready_next;
+  logic [127:0] outstanding_next;
+  logic [127:0] done_next;
+  logic [127:0] started_next;
+  logic [127:0] restart_next;
+  logic [127:0] kind_next;
+  logic [127:0] last_next;
 
-  // fetch kind, last, started and restarted flags
+  assign ready_next = (ready_q & ~pop_hit) | init_hit | (result_set_done ? '0 : result_hit) | (tri_hit & ~last_q);
+  assign outstanding_next = (outstanding_q & ~fill_hit) | commit_hit;
+  assign done_next = (done_q & ~done_hit) | (result_set_done ? result_hit : '0) | (tri_hit & last_q);
+  assign started_next = (started_q & ~init_hit) | commit_hit;
+  assign restart_next = (restart_q & ~init_hit) | (result_set_restart ? result_hit : '0);
+  assign kind_next = (kind_q & ~commit_hit) | (commit_hit & {128{commit_kind}});
+  assign last_next = (last_q & ~commit_hit) | (commit_hit & {128{commit_last}});
+
+  // per-slot write enables
+  // A flop with both a synchronous reset and an enable keeps its free clock in synthesis, so the reset of the
+  // control bits goes through the slot's enable and data instead. The seven flags of a slot share one enable and
+  // one clock gate. We write kind and last as vector terms, because a mux on the commit alone would give them
+  // an enable of their own, too small to gate.
+  logic [127:0] slot_load;
+
+  assign slot_load = init_hit | pop_hit | commit_hit | fill_hit | result_hit | tri_hit | done_hit | {128{!rst_n}};
+
   always_ff @(posedge clk) begin
-    started_q <= (started_q & ~init_hit) | commit_hit;
-    restart_q <= (restart_q & ~init_hit) | (result_set_restart ? result_hit : '0);
     for (int s = 0; s < 128; s++) begin
-      if (commit_hit[s]) begin
-        kind_q[s] <= commit_kind;
-        last_q[s] <= commit_last;
+      if (slot_load[s]) begin
+        ready_q[s] <= rst_n && ready_next[s];
+        outstanding_q[s] <= rst_n && outstanding_next[s];
+        done_q[s] <= rst_n && done_next[s];
+        started_q[s] <= started_next[s];
+        restart_q[s] <= restart_next[s];
+        kind_q[s] <= kind_next[s];
+        last_q[s] <= last_next[s];
       end
     end
   end
