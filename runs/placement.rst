@@ -60,12 +60,27 @@ Utilization is 58.4% and 99.0% of the flops are behind clock gates.
 Top
 ---
 
-The top places at 917.1 by 302.4 um (3.03:1), 55% utilization, with
-+9.3 ps of worst slack, from the ``hit_valid`` register to its east pin
-across the die. 76.3% of its flops are behind clock gates, short of 90%.
-Of the 2,265 ungated flops, 1,280 are per-slot flags in ``rtu_slot_state``
-written as whole vectors every cycle, and another 800 are in the
-dispatcher, the intake and the done vector.
+The top places at 917.1 by 302.4 um (3.03:1). Its first placement had 55%
+utilization and +9.3 ps of worst slack, from the ``hit_valid`` register to
+its east pin across the die, but only 76.3% of its flops behind clock
+gates. Of the 2,265 ungated flops, 1,280 were per-slot flags in
+``rtu_slot_state`` written as whole vectors every cycle. Yosys's
+``clockgate`` also leaves a flop ungated when it has both a synchronous
+reset and an enable, so those flags now load under one enable per slot,
+with the reset folded into the enable and the data. After that change and
+the dispatcher rework of ``runs/rate.rst``::
+
+  flops 10080, behind clock gates 9867 (97.9%)
+  tns max 0.00
+  wns max 0.00
+  worst slack max 8.01
+
+Before repair the worst slack was -257.8 ps on 904 endpoints, all from a
+stack unit's result slot bit (the bank select) through the 256-bit stack
+word merge into the stack SRAM's write data, about 27 cells deep. Repair
+closed it, mostly with 428 threshold swaps, and it is the first path to
+watch once the clock tree is in. The top has 44,353 cells after synthesis
+and 59,385 placed, with 0.7% SLVT and 55.4% utilization.
 
 Checks
 ------

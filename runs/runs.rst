@@ -15,4 +15,6 @@ No.  Run                      Stage        WNS (ps)   TNS (ps)   Hold  Overflow 
 5    bench, 12 tiles          RTL          \-         \-         \-    \-        \-   773 items/kc   placement.rst
 6    bench, 14 tiles (trial)  RTL          \-         \-         \-    \-        \-   790 items/kc   placement.rst
 7    triangle schedules       RTL          \-         \-         \-    \-        \-   65 cycles      tri_latency.rst
+8    bench, rate rework       RTL          \-         \-         \-    \-        \-   865 items/kc   rate.rst
+9    top, gating and rate     placement    +8.0       0          \-    \-        \-   277,346 die    placement.rst
 ===  =======================  ===========  =========  =========  ====  ========  ===  =============  ===========================

@@ -16,27 +16,28 @@ clock trees, routing, GDS and the full sign-off run are the next work.
 
 ## Targets
 
-Figures are from commit `FIGURES_COMMIT` (runs named in `runs/`).
+Figures are from commit `debf6d0`, whose RTL they were all measured on (the tile RTL is unchanged since its placement). Runs are named in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Bench on RTL, every record bit-exact | all runs pass | 10 of 10 runs pass | bench | met |
-| Sustained rate | at least 850 items a kilocycle | RATE_FIGURE at an 18% triangle share | bench workload | RATE_STATE |
+| Sustained rate | at least 850 items a kilocycle | 865 at a 19% triangle share | bench workload, `runs/rate.rst` | met |
 | Node result latency | at most 28 cycles | 28 | `checks/tile_latency.py` | met |
 | Triangle result latency | at most 60 cycles | 65 | `checks/tile_latency.py`, `runs/tri_latency.rst` | open |
 | Placed setup at SS, tile | WNS no worse than -62 ps | -41.6 ps | `runs/placement.rst` | met (placement goal) |
-| Placed setup at SS, top | WNS no worse than -62 ps | +9.3 ps | `runs/placement.rst` | met (placement goal) |
+| Placed setup at SS, top | WNS no worse than -62 ps | +8.0 ps | `runs/placement.rst` | met (placement goal) |
 | Sign-off setup and hold, SS and FF | no negative slack | not run | | open |
-| SLVT share, tile / top | at most 25% | 0.6% / 0.0% (placed) | `runs/placement.rst` | met at placement |
-| Gated flops, tile / top | at least 90% | 99.0% / GATED_TOP | `runs/placement.rst` | GATED_STATE |
+| SLVT share, tile / top | at most 25% | 0.6% / 0.7% (placed) | `runs/placement.rst` | met at placement |
+| Gated flops, tile / top | at least 90% | 99.0% / 97.9% | `runs/placement.rst` | met at placement |
 | Static IR drop | 1.0% tile, 2.0% top | not run | | open |
 | Idle and partial-load power | at most 15% and 40% of full load | not run | | open |
-| Cells, tile / top | about 28,000 / 16,000 | 41,271 / 49,660 placed | `runs/placement.rst` | over the estimate |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 24 of 30 / 16 of 20 | `signoff run --only mutants` | open |
+| Cells, tile / top | about 28,000 / 16,000 | 41,271 / 59,385 placed | `runs/placement.rst` | over the estimate |
 
 `TILES` is 12, the smallest accepted count, since the whole unit is already
-about 545,000 placed cells against the estimate of 350,000. Fourteen tiles
-raised the rate from 773 to only 790 in a trial, so the rate is not limited
-by triangle engines (`runs/placement.rst`).
+about 555,000 placed cells against the estimate of 350,000. Fourteen tiles
+raised the rate from 773 to only 790 in a trial, so the rate was not
+limited by triangle engines (`runs/rate.rst`).
 
 ## What is open
 
@@ -44,8 +45,10 @@ The pending list is `signoff/pending`. In short:
 
 - The triangle latency is 65 cycles against 60. Three schedules on the one
   multiply-add were tried and none reaches 60 (`runs/tri_latency.rst`).
-- RATE_OPEN
-- GATED_OPEN
+- The bench catches 24 of 30 drawn mutants against a bar of 26. Five of
+  the six left look equivalent at the ports, and no proof of that finished
+  on a design of this size.
+- Both levels are well above their cell estimates.
 - Scan chains are swapped in but not stitched, and no clock tree, routing,
   GDS, hand-off views beyond the placed tile's abstract, power or IR
   analysis exists yet. No whole `signoff run` has been made.
