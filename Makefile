@@ -151,3 +151,12 @@ latency-check:
 
 ci:
 	bash checks/ci.sh
+
+# own checks of targets that the sign-off command does not measure
+.PHONY: check-cell-mix check-four-state
+check-cell-mix: $(TILE)/place.odb $(TOP)/place.odb
+	LEVEL=rtu_tile DATABASE=$(TILE)/place.odb openroad -no_init -exit checks/cell_mix.tcl
+	LEVEL=rtu_top DATABASE=$(TOP)/place.odb openroad -no_init -exit checks/cell_mix.tcl
+
+check-four-state:
+	bash checks/four_state.sh
