@@ -27,8 +27,8 @@ Figures are from commit `debf6d0`, whose RTL they were all measured on (the tile
 | Placed setup at SS, tile | WNS no worse than -62 ps | -41.6 ps | `runs/placement.rst` | met (placement goal) |
 | Placed setup at SS, top | WNS no worse than -62 ps | +8.0 ps | `runs/placement.rst` | met (placement goal) |
 | Sign-off setup and hold, SS and FF | no negative slack | not run | | open |
-| SLVT share, tile / top | at most 25% | 0.6% / 0.7% (placed) | `runs/placement.rst` | met at placement |
-| Gated flops, tile / top | at least 90% | 99.0% / 97.9% | `runs/placement.rst` | met at placement |
+| SLVT share, tile / top | at most 25% | 0.6% / 0.7% (placed) | `make check-cell-mix`, `runs/own_checks.rst` | met at placement |
+| Gated flops, tile / top | at least 90% | 99.0% / 97.9% | `make check-cell-mix`, `runs/own_checks.rst` | met at placement |
 | Static IR drop | 1.0% tile, 2.0% top | not run | | open |
 | Idle and partial-load power | at most 15% and 40% of full load | not run | | open |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 24 of 30 / 16 of 20 | `signoff run --only mutants` | open |
@@ -95,6 +95,8 @@ failed`. Other targets:
 | `make tile-place`, `make top-place` | Synthesis, floorplan, power grid and placement of a level |
 | `make tile-views` | The placed tile's abstract LEF and Liberty at SS, TT and FF |
 | `make pictures` | The layout pictures in `runs/` |
+| `make check-cell-mix` | SLVT share and gated flops of both placed levels |
+| `make check-four-state` | No control output unknown after reset, in Icarus (about 15 minutes) |
 
 `build/` holds every result and is not committed. A stage is redone when the
 content of its inputs changes.
