@@ -86,7 +86,7 @@ $(B)/%/scan.odb: $(B)/%/scan.stamp
 # clock tree
 $(B)/%/cts.stamp: $(B)/%/scan.odb FORCE
 	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/cts.tcl \
-	  flow/scripts/clock_balance.tcl flow/constraints/$*_func.sdc)
+	  flow/scripts/clock_balance.tcl flow/constraints/$*_func.sdc $(if $(filter rtu_top,$*),flow/scripts/clock_trunk.tcl))
 
 $(B)/%/cts.odb: $(B)/%/cts.stamp
 	$(call run_openroad,cts)

@@ -88,6 +88,32 @@ failed with congestion (GRT-0116). The sign-off run below is therefore on
 the routed database without the ECO, written by the final stage by hand
 from ``route.odb``. A repair that moves no existing cell is the next step.
 
+Three later runs of the ECO stage on the same routed database did not
+finish either. All of them repaired hold with no margin and locked every
+unchanged cell during legalisation, and each added two hold buffers, the
+only cells that moved (3.9 um at most). The stage's own extraction read
+hold at -9.0 ps on 29 scan inputs (``u_tri.tmax_q[0][26]`` and others),
+whether ``scan_en`` was left free or held low as the functional
+constraints hold it.
+
+=====  ==========================================  ===========================================
+Run    Change                                      Result
+=====  ==========================================  ===========================================
+1      cells locked, no margin                     incremental global route overflowed by two
+                                                   tracks on M2 (GRT-0116)
+2      overflow left to the detailed router        the router took up the whole tile again and
+                                                   crashed with ``checkConnectivity break`` on
+                                                   the port net ``work_data[410]``
+3      ``scan_en`` held low                        the same full route (572,120 violations at
+                                                   half of its first pass), stopped after
+                                                   five minutes
+=====  ==========================================  ===========================================
+
+The stage now passes the routed database on unchanged when the repair adds
+or resizes no cell. A repair of two buffers still needs a detailed route
+that keeps the other wires, and the final database used below is still the
+one written from ``route.odb``.
+
 The command's run on that layout (``build/signoff/rtu_tile``) gave::
 
   SIGNOFF FAIL rtu_tile (not signed off): 24 passed; failed: mutants, gatesim, record

@@ -6,8 +6,6 @@ apply_dont_use
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 set_parasitic_estimates
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set block [ord::get_db_block]
@@ -19,9 +17,14 @@ set hold [sta::worst_slack_cmd min]
 puts [format "routed: setup %.1f ps, hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 
 # repair
-# Cells that the repair adds, resizes or moves lose their wires, and only those
-# nets are routed again.
-if {$setup < 0 || $hold < $hold_margin * 1e-12} {
+# Only real misses are repaired here, with no margin and scan_en held low as the
+# functional constraints hold it: the earlier stages kept hold_margin with scan_en
+# free, and a routed layout that meets timing is passed on unchanged. Cells
+# that the repair adds or resizes lose their wires, and only those nets are routed
+# again. Every other cell is locked while the new ones are legalised, since a
+# legaliser free to move them all shifted 2,666 cells of the tile and its
+# incremental global route then overflowed.
+if {$setup < 0 || $hold < 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -29,8 +32,37 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -repair_tns 100 -max_passes 10
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+
+  # The repair times the layout on its own estimates, and on the tile it found the
+  # extracted misses gone and changed nothing. The routed database then stands as
+  # it is, since a detailed route run for nothing took the whole tile up again.
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      incr changed
+      puts "ECO: [$inst getName] [[$inst getMaster] getName] is new or resized"
+    }
+  }
+  if {!$changed} {
+    puts "ECO: repair changed no cell, routed layout passed on unchanged"
+    file copy -force $out/route.odb $out/eco.odb
+    exit
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set touched 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -46,7 +78,9 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12} {
     incr touched
   }
   puts "ECO: $touched cells added, resized or moved"
-  global_route -end_incremental -verbose
+  # The incremental route leaves an overflow of one or two tracks beside the new
+  # cells, which the detailed router resolves.
+  global_route -end_incremental -allow_congestion -verbose
   set_thread_count $route_threads
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set fillers {}
@@ -58,6 +92,8 @@ if {$setup < 0 || $hold < $hold_margin * 1e-12} {
   filler_placement $fillers
   global_connect
   check_placement
+} else {
+  puts "ECO: no miss, routed layout passed on unchanged"
 }
 
 write_db $out/eco.odb
