@@ -763,6 +763,84 @@ def _random_box(rng):
     return (lo0, hi0, lo1, hi1)
 
 
+# grazing nodes of the extremes case
+
+GRAZE_Y = 0.375
+GRAZE_Z = -0.625
+TINY_Y = TWO ** -125 * Fraction(3, 2)
+
+
+def _next_up(bits):
+    return bits + 1 if bits < fp.SIGN else bits - 1
+
+
+def _next_down(bits):
+    return bits - 1 if bits < fp.SIGN else bits + 1
+
+
+def _graze_nodes(scene):
+    """Nodes whose planes a ray along +x meets at exact 16-bit values. Frames and origins are chosen so
+    that the differences and bound products are exact, and every child on x is hit or missed only by its
+    rounding. Each child is an empty node, so a changed test shows in the node items fetched."""
+    leaf = scene.place(model.KIND_NODE, model.make_node([f32(-16)] * 3, [-3, -3, -3], [0] * 4,
+                                                        [([0] * 3,) * 4] * 4))
+
+    def box(lo0, hi0, lo1, hi1, y=(0, 255)):
+        return ([lo0, y[0], 0], [hi0, y[1], 255], [lo1, y[0], 0], [hi1, y[1], 255])
+
+    # P_x - O_x is 1.0 for a ray from x = 0.5 and the far plane of child 0 is at t = 2. Child 1's upper
+    # plane moves by one offset over the shutter, so at tau = 2 it lies 2/256 of an offset step above 8
+    # and its ceiling is 8 + 1/16. Child 2 has its near plane at t = 2.
+    frames = [
+        ((f32(1.5), f32(-16)), -3, [box(0, 8, 0, 8), box(0, 8, 0, 9), box(8, 16, 8, 16), box(4, 12, 5, 11)]),
+        # a ray from x = 0 sees its near plane at t = 2, from a zero origin component
+        ((f32(1.0), f32(-16)), -3, [box(8, 16, 8, 16), box(8, 24, 8, 24), box(0, 8, 0, 8), box(16, 32, 16, 32)]),
+        # the upper plane of child 0 passes through x = 0.25, so the far distance sums to exactly zero
+        ((f32(-0.75), f32(-16)), -3, [box(0, 8, 0, 8), box(8, 16, 8, 16), box(0, 7, 0, 9), box(2, 6, 2, 6)]),
+        # P_y - O_y cancels to 2^-130 or less, which rounds to zero or to the smallest normal, so a ray
+        # 2^-130 off the y planes at the frame origin counts as lying on them
+        ((f32(1.5), f32(TINY_Y)), -64, [box(0, 16, 0, 16, (0, 8)), box(0, 16, 0, 16, (0, 0)),
+                                        box(0, 16, 0, 16, (1, 8)), box(0, 16, 0, 16, (0, 255))]),
+    ]
+    nodes = []
+    for (frame_x, frame_y), scale_y, boxes in frames:
+        nodes.append(scene.place(model.KIND_NODE, model.make_node([frame_x, frame_y, f32(-16)], [-3, scale_y, -3],
+                                                                  [leaf] * 4, boxes)))
+    parent = scene.place(model.KIND_NODE, model.make_node([f32(-16)] * 3, [-3, -3, -3], nodes,
+                                                          [_full_box()] * 4))
+    return parent, nodes
+
+
+def _graze_rays(rays):
+    """Rays along +x at the exact plane distances of the grazing nodes, as (word, node, child, hit)."""
+    two = f32(2.0)
+    step = f32(2.0 + 2.0 ** -7)
+    plan = [
+        # upper planes rounded up by one unit too many
+        (0.5, GRAZE_Y, 0, _next_up(two), fp.POS_INF, 0, 0, False),
+        (0.5, GRAZE_Y, 4095, _next_up(two), fp.POS_INF, 0, 0, False),
+        # the ceiling of an upper plane that is two 1/256 steps above an offset
+        (0.5, GRAZE_Y, 2, step, fp.POS_INF, 0, 1, True),
+        (0.5, GRAZE_Y, 2, _next_up(step), fp.POS_INF, 0, 1, False),
+        # lower planes rounded down by one unit too many, from a zero origin and a plain one
+        (0.0, GRAZE_Y, 0, 0, _next_down(two), 1, 0, False),
+        (0.0, GRAZE_Y, 0, fp.SIGN, two, 1, 0, True),
+        (0.5, GRAZE_Y, 0, 0, _next_down(two), 0, 2, False),
+        # a far plane at exactly zero distance
+        (0.25, GRAZE_Y, 0, fp.MIN_NORMAL, fp.POS_INF, 2, 0, False),
+        (0.25, GRAZE_Y, 0, 0, fp.POS_INF, 2, 0, True),
+        # y origins just below and just above the frame's y origin, in the smallest normal binade
+        (0.5, TINY_Y - TWO ** -130, 0, 0, fp.POS_INF, 3, 0, True),
+        (0.5, TINY_Y + TWO ** -130, 0, 0, fp.POS_INF, 3, 1, True),
+    ]
+    out = []
+    for origin_x, origin_y, tau, tmin, tmax, node, child, hit in plan:
+        origin = [f32(origin_x), f32(origin_y), f32(GRAZE_Z)]
+        word = rays.add(origin, vertex_bits([1.0, 0.0, 0.0]), tmin, tmax, tau)
+        out.append((word, node, child, hit))
+    return out
+
+
 def case_extremes(rng):
     """Frames, vertices and rays at the ends of the FP32 range: differences, products and plane distances that
     overflow or underflow, multiply-add operands that are infinite or NaN, and signed and zero limits."""
@@ -815,10 +893,15 @@ def case_extremes(rng):
         scene.place(model.KIND_NODE, model.make_node([f32(TWO ** -100), f32(-16), f32(-16)], [-64, -3, -3], triangles,
                                                      flat_boxes)),
     ]
+    # the grazing nodes sit in a thin box around the lines that their rays follow
+    graze, graze_nodes = _graze_nodes(scene)
+    band_y = round((GRAZE_Y + 16) * 8)
+    band_z = round((GRAZE_Z + 16) * 8)
+    band = ([0, 127, band_z - 1], [255, band_y + 1, band_z + 1]) * 2
     groups = []
-    for children in (inner[2:] + slabs, products + [deep_triangle, 0]):
-        groups.append(scene.place(model.KIND_NODE, model.make_node(frames[0][0], frames[0][1], children,
-                                                                   [_full_box()] * 4)))
+    for children, boxes in ((inner[2:] + slabs, [_full_box()] * 4),
+                            (products + [deep_triangle, graze], [_full_box()] * 3 + [band])):
+        groups.append(scene.place(model.KIND_NODE, model.make_node(frames[0][0], frames[0][1], children, boxes)))
 
     # the root covers -16 to 16 on each axis, and every child box spans all of it
     root = scene.place(model.KIND_NODE, model.make_node(frames[0][0], frames[0][1], inner[:2] + groups,
@@ -881,8 +964,22 @@ def case_extremes(rng):
         origin = [rng.uniform(-4, 4), rng.uniform(-4, 4), rng.uniform(2, 15)]
         rays.add(vertex_bits(origin), vertex_bits([0.0, 0.0, -1.0]), 0, fp.POS_INF)
 
-    results, totals = run_rays(scene.memory(), root, rays.words)
-    write_case("extremes", scene, root, rays.words, results, totals, depth=3)
+    # rays at the exact plane distances of the grazing nodes
+    grazing = _graze_rays(rays)
+    memory = scene.memory()
+    for word, node, child, hit in grazing:
+        item = memory[graze_nodes[node] & 0x3FFFFFFF]
+        trace = model.node_trace(item, model.make_side(word, "node"))
+        if trace["children"][child]["hit"] != hit:
+            raise SystemExit("grazing ray does not stand at the plane of node %d child %d" % (node, child))
+        if graze_nodes[node] not in model.traverse(memory, root, word, trace=True)["order"]:
+            raise SystemExit("grazing ray never reaches node %d" % node)
+
+    results, totals = run_rays(memory, root, rays.words)
+    for n, (word, _, _, _) in enumerate(grazing):
+        if results[len(rays.words) - len(grazing) + n]["hit"]:
+            raise SystemExit("grazing ray %d hits a triangle, which would move its tmax" % n)
+    write_case("extremes", scene, root, rays.words, results, totals, depth=4)
     if totals["hits"] == 0:
         raise SystemExit("extremes case has no hit")
 

@@ -33,3 +33,55 @@ time limit on a design of this size, and they start from zeros with no reset
 or clock rules, so the three that depend on those rules could never be
 dropped that way. No test was added, since none can catch them, and the RTL
 was not changed. The item stays open in the pending list.
+
+Tile
+----
+
+The tile's run in its sign-off pass caught 22 of 30. New cases in the
+extremes run (``model/gen_cases.py``) put a subtree of four grazing nodes
+under one group node, with eleven rays whose ``tmin`` or ``tmax`` lies
+exactly on, or one FP32 step past, a plane distance that is exact in 16
+bits. A rounding slip then turns one child from hit to miss, which the
+bench sees in the node item count that it checks against the model. One
+more node has a y frame of 1.5 x 2^-125 with rays 2^-130 on either side.
+The mutants run on these cases (``build/mutants_tile/mut_2``) caught 26 of
+30 (bar 26) and 17 of 20 in control logic (bar 14).
+
+=================================================  ==========================================
+Mutant                                             Case that catches it
+=================================================  ==========================================
+``rtu_node_setup.sv:329`` constant bit in the      exact product 1.0 x 1.0 read as inexact,
+row multiplier                                     far bound one step high
+``rtu_node_setup.sv:233`` ``far_inexact``          exact difference 1.5 - 0.5, far bound one
+inverted                                           step high
+``rtu_node_setup.sv:134`` ``origin_field[1]``      origin component exactly 0, near bound
+stuck at 1                                         2 - 2^-15
+``rtu_plane_eval.sv:152`` ``blend_q[1]`` lost      upper plane 8 to 9 over the shutter at time
+                                                   2, ceiling 8 + 1/16
+``rtu_plane_eval.sv:342`` ``valid[9]``             far plane through the origin, ``tmin`` of
+                                                   2^-126
+``rtu_node_setup.sv:183`` ``diff_stage[1]``        y frame near the underflow limit
+inverted
+=================================================  ==========================================
+
+The last of these survived a first run of the new draw, which starts the
+registers from random values. The four that remain can't change an output
+under legal inputs, by the arguments below. No proof was run for them.
+
+- ``rtu_fma.sv:302``, the sticky term of the exact-zero test. The sticky
+  bit is set only when the addend lies below the window, with its top bit
+  at bit 22 or lower while the product's is at bit 48 or higher, so the sum
+  is never zero then.
+- ``rtu_node_setup.sv:373``, ``pair_exp_q + 2`` read as ``+ 3``. It
+  matters only when a product of two 24-bit significands reaches
+  2^48 - 2^24, and the largest is 2^48 - 2^25 + 1.
+- ``rtu_node_engine.sv:287``, ``tag_test[1]`` inverted. The register loads
+  at step 25, toggles once, and is read at step 27, so the bit is right;
+  only nodes under 12 cycles apart would show it, and the issue interval
+  forbids them.
+- ``rtu_plane_eval.sv:184``, ``s_significand[16]`` in the zero test. The
+  reciprocal's significand is zero only for a zero or denormal reciprocal,
+  which the specification rules out.
+
+In the control draw, the three left need a NaN ``tmin`` (illegal) or a NaN
+determinant, whose NaN ``t`` is already rejected by the ``tmax`` test.

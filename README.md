@@ -34,7 +34,7 @@ Runs are named in `runs/`.
 | Node result latency | at most 28 cycles | 28 | `checks/tile_latency.py` | met |
 | Triangle result latency | at most 60 cycles | 65 | `checks/tile_latency.py`, `runs/tri_latency.rst` | open |
 | Coverage, lines and branches | at least 90% | top 100% / 99.9%, tile 100% / 99.8% | `signoff --only coverage` | met |
-| Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent) / 22 of 30 | `runs/mutants.rst`, tile sign-off run | open |
+| Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent) / 26 of 30 | `runs/mutants.rst` | top open, tile met |
 | Gate-level bench from random starts | passes | stops on an RTL assertion at the first edge | tile sign-off run | open |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met (tile) |
 | Top setup and hold | no negative slack | -199 ps setup, -116 ps hold after the tree, not routed | `runs/top_clock.rst` | open |
@@ -77,7 +77,8 @@ The pending list is `signoff/pending`. In short:
 - The gate-level bench stops from random starts on the first edge, on an
   RTL assertion whose disable term is the registered core reset.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
-  the ports (`runs/mutants.rst`); the tile catches 22 of 30.
+  the ports (`runs/mutants.rst`). The tile now catches 26 of 30 with new
+  extremes cases, and its whole sign-off run has not been repeated.
 - The triangle latency is 65 cycles against 60. Three schedules on the one
   multiply-add were tried and none reaches 60 (`runs/tri_latency.rst`).
 - Flat timing, the summed IR drop, the power shares on final netlists and
