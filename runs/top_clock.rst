@@ -83,3 +83,58 @@ branch below the trunk. The next attempt should cut the latency first
 (wide M6 trunk, the tap 0 tree built on its own before the tiles are
 balanced to it) and move the top's gates to the leaves of the register
 tree.
+
+Taps for the registers of each column
+-------------------------------------
+
+A run of the clock-tree stage this pass (log kept as
+``build/exp/top_cts_coltaps.log``) ran on a new placement against the
+routed tile's views (insertion 255 ps). Before any repair the registers'
+arrivals spread from 429 ps (``dispatcher.hit_data[160]``) to 1,249 ps
+(``g_row[1].collector.payload_n_q[32]``), and setup read -1,050 ps at a
+clock gate's enable. The spine's pipeline registers sit beside the tiles,
+so tap 0 had grown one tree over the whole die to reach them. That run was
+stopped in setup repair.
+
+``clock_trunk.tcl`` now gives each column a tap for the top's registers
+that lie in it, besides the tap for its two tiles. Three faults of the
+balance step showed up in the runs that followed, each stopped after the
+balance and before repair:
+
+- The step read register arrivals from the arrival library's list and
+  counted none under the taps of columns 2 to 6, which stayed at 515 to
+  810 ps. It now times every register and tile pin of each tap at its pin.
+- The tree builder's net repair cloned heavily loaded tap drivers
+  (``clone_1_clk_tap_1``), and the clones hung on the trunk ahead of the
+  delay chain, so their registers kept the early arrival (429 ps against
+  a tap mean near 1 ns). The step now delays every driver of a tap, each
+  with a chain of its own, and traces registers through the clones.
+- Each round raises the latest tap by one buffer, since the tolerance
+  (15 ps) lies below one buffer's delay (about 26 ps), so the eight rounds
+  climb about 40 ps. This is still open.
+
+With the first two fixed, the thirteen taps stood before and after
+balancing at::
+
+  tap arrivals: 0 406.9 1 508.8 2 515.0 3 628.9 4 719.2 5 766.8 6 809.7 7 530.0 8 648.9 9 726.6 10 840.3 11 907.9 12 984.9
+  tap arrivals: 0 1012.7 1 1015.3 2 1021.0 3 1012.3 4 1026.4 5 1023.5 6 1018.6 7 1012.5 8 1009.6 9 1015.4 10 1027.5 11 1023.3 12 1025.4
+
+where taps 0 to 6 hold 6,335, 2,793, 137, 42, 329, 46 and 84 registers and
+taps 7 to 12 the tiles, and ``axi_clk`` was brought to 1,014 ps against
+1,015 ps.
+
+The tap means now agree, but the spread inside each tap does not close.
+Register arrivals at SS still run from 512 ps
+(``g_row[1].spine.work_valid[5]``) to 1,354 ps
+(``dispatcher.hit_data[24]``), and before repair setup read -1,957 ps and
+hold -377 ps on estimated parasitics. The worst setup paths end at clock
+gates' enables. A gate is clocked near the top of its branch, its enable
+is launched from registers at the bottom of others, its setup time at SS
+is 212 ps, and a cloned gate sits at the middle of its registers, up to
+486 ps of unbuffered wire from its enable logic. The gates are cloned in
+20 um bands across the whole width of the top, so a clone's registers can
+lie hundreds of microns apart and its subtree is much deeper than its
+neighbours'. Clustering the clones' registers by distance in both
+directions, and balancing the gated subtrees of each tap against each
+other, is the next step. The top has no clock-tree database from this
+pass.

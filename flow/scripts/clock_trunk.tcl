@@ -1,9 +1,10 @@
-# Clock trunk: repeaters along the spine with one tap for each column of tiles
-# Tap 0, in the west region, drives every register of the top, which all sit there
-# or close by. Taps 1 and up each drive the two tiles of one column, so that a tile's
-# pin can be clocked early by its insertion delay without moving the registers near
-# it. The tree builder grows a subtree below each tap only, and the taps are then
-# balanced.
+# Clock trunk: repeaters along the spine with taps for each column
+# Each column has a tap for the registers of the top that lie in it and, east of the
+# west region, one for its two tiles, so that a tile's pin can be clocked early by its
+# insertion delay without moving the registers near it. The spine's pipeline
+# registers sit beside the tiles, so a single register tap spread its tree over the
+# whole die. The tree builder grows a subtree below each tap only, and the taps are
+# then balanced.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
@@ -20,6 +21,7 @@ foreach inst [$block getInsts] {
   }
 }
 set centres [lsort -integer $centres]
+set columns [llength $centres]
 lassign [spine_span] spine_bottom spine_top
 set spine_y [expr {round(($spine_bottom + $spine_top) / 2 * $dbu)}]
 
@@ -36,9 +38,19 @@ proc new_net {name} {
   return $net
 }
 
+proc nearest_column {x first} {
+  set nearest $first
+  for {set column $first} {$column < $::columns} {incr column} {
+    if {abs([lindex $::centres $column] - $x) < abs([lindex $::centres $nearest] - $x)} {
+      set nearest $column
+    }
+  }
+  return $nearest
+}
+
 # trunk and taps
-# Repeater c drives repeater c + 1 and the tap driver of column c, so the trunk runs
-# from the west end of the spine to the east.
+# Repeater c drives repeater c + 1 and the taps of column c. Taps 0 to 6 take the
+# registers of columns 0 to 6, and taps 7 and up the tiles of columns 1 to 6.
 set root [[$block findBTerm clk] getNet]
 set sinks {}
 foreach iterm [$root getITerms] {
@@ -47,40 +59,58 @@ foreach iterm [$root getITerms] {
   }
 }
 set feed $root
-set taps {}
-set tap_drivers {}
+set trunk_feeds {}
 foreach centre $centres {
-  set column [llength $taps]
+  set column [llength $trunk_feeds]
   set repeater [place_trunk_cell clk_trunk_$column $centre $spine_y]
   [$repeater findITerm A] connect $feed
   set feed [new_net clk_trunk_$column]
   [$repeater findITerm Y] connect $feed
-  set driver [place_trunk_cell clk_tap_$column $centre [expr {$spine_y + round(2.16 * $dbu)}]]
-  [$driver findITerm A] connect $feed
-  set tap [new_net clk_tap_$column]
+  lappend trunk_feeds $feed
+}
+
+set taps {}
+set tap_drivers {}
+proc add_tap {column offset} {
+  set index [llength $::taps]
+  set driver [place_trunk_cell clk_tap_$index [lindex $::centres $column] [expr {$::spine_y + round($offset * $::dbu)}]]
+  [$driver findITerm A] connect [lindex $::trunk_feeds $column]
+  set tap [new_net clk_tap_$index]
   [$driver findITerm Y] connect $tap
-  lappend taps $tap
-  lappend tap_drivers $driver
+  lappend ::taps $tap
+  lappend ::tap_drivers $driver
+}
+for {set column 0} {$column < $columns} {incr column} {
+  add_tap $column 2.16
+}
+for {set column 1} {$column < $columns} {incr column} {
+  add_tap $column -2.16
 }
 
 foreach iterm $sinks {
   set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set nearest 0
   if {[[$inst getMaster] getName] in $blocks} {
-    set nearest 1
-    for {set column 2} {$column < [llength $centres]} {incr column} {
-      if {abs([lindex $centres $column] - $x) < abs([lindex $centres $nearest] - $x)} {
-        set nearest $column
-      }
-    }
+    set tap [expr {$columns - 1 + [nearest_column $x 1]}]
+  } else {
+    set tap [nearest_column $x 0]
   }
   $iterm disconnect
-  $iterm connect [lindex $taps $nearest]
+  $iterm connect [lindex $taps $tap]
 }
-puts "clock trunk: [llength $centres] taps for [llength $sinks] sinks"
+puts "clock trunk: $columns columns, [llength $taps] taps for [llength $sinks] sinks"
+set live_taps {}
+foreach tap $taps driver $tap_drivers {
+  set count [expr {[llength [$tap getITerms]] - 1}]
+  puts "  [$tap getName]: $count sinks"
+  if {$count} {
+    lappend live_taps $tap
+  } else {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tap
+  }
+}
 detailed_placement
 
 # Every net below a tap or on axi_clk, through the clock gates, gets a tree.
@@ -96,16 +126,16 @@ proc gated_nets {net} {
   return $found
 }
 set tree_nets {}
-foreach net [concat $taps [list [[$block findBTerm axi_clk] getNet]]] {
+foreach net [concat $live_taps [list [[$block findBTerm axi_clk] getNet]]] {
   lappend tree_nets {*}[lmap item [gated_nets $net] {$item getName}]
 }
 
 # tap balance
-# Once the tree stands, each column is timed at the slow corner, and every column
-# but the latest gets buffers ahead of its tap driver until its mean arrival is
-# within balance_tolerance of the latest. A tile counts as one register clocked at
-# its pin's arrival plus the insertion delay that its slow view gives, the middle of
-# its minimum and maximum clock-tree paths.
+# Once the tree stands, each tap is timed at the slow corner over all its registers,
+# and every tap but the latest gets buffers ahead of its driver until its mean
+# arrival is within balance_tolerance of the latest. A tile counts as one register
+# clocked at its pin's arrival plus the insertion delay that its slow view gives,
+# the middle of its minimum and maximum clock-tree paths.
 proc block_insertion {block} {
   set file [open $::env(BUILD_DIR)/$block/${block}_slow.lib]
   set text [read $file]
@@ -136,7 +166,7 @@ proc column_of {inst} {
       return -1
     }
     set gate [$driver getInst]
-    if {[regexp {^clk_tap_(\d+)$} [$gate getName] -> column]} {
+    if {[regexp {(?:^|_)clk_tap_(\d+)$} [$gate getName] -> column]} {
       return $column
     }
     set master [[$gate getMaster] getName]
@@ -146,25 +176,27 @@ proc column_of {inst} {
 }
 
 proc column_arrivals {} {
+  sta::worst_slack_cmd max
   set sums {}
   set counts {}
   set block [ord::get_db_block]
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set inst [$block findInst [sta::get_full_name [$pin instance]]]
-    if {$inst eq "NULL"} continue
-    set column [column_of $inst]
-    if {$column < 0} continue
-    dict incr counts $column
-    dict set sums $column [expr {([dict exists $sums $column] ? [dict get $sums $column] : 0) + [dict get $corners slow] * 1e12}]
-  }
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master ni $::blocks} continue
+    if {[string match SDFH* $master]} {
+      set insertion 0.0
+      set pin CLK
+    } elseif {$master in $::blocks} {
+      set insertion $::block_insertion($master)
+      set pin clk
+    } else {
+      continue
+    }
     set column [column_of $inst]
     if {$column < 0} continue
-    set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
-    set pin_arrival [dict get [::clock_arrival::at_vertex $vertex rise 1] clk slow]
-    set arrival [expr {$pin_arrival * 1e12 + $::block_insertion($master)}]
+    set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $arrivals clk]} continue
+    set arrival [expr {[dict get $arrivals clk slow] * 1e12 + $insertion}]
     dict incr counts $column
     dict set sums $column [expr {([dict exists $sums $column] ? [dict get $sums $column] : 0) + $arrival}]
   }
@@ -189,11 +221,21 @@ proc balance_taps {} {
     dict for {column mean} $means {
       set gap [expr {$latest - $mean}]
       if {$gap < $::balance_tolerance} continue
-      set driver [lindex $::tap_drivers $column]
-      # One buffer is about 24 ps at SS, so a wide gap takes several at once.
-      for {set count 0} {$count < max(1, int($gap / 30))} {incr count} {
-        insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::tap_delay_buffer \
-          -buffer_name clk_tap_${column}_delay
+      # The tree builder's net repair clones a heavily loaded tap driver, and the
+      # clone takes the same delay as its original.
+      set loads {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^(?:clone_\\d+_)*clk_tap_${column}\$" [$inst getName]]} {
+          lappend loads [get_pins [$inst getName]/A]
+        }
+      }
+      # One buffer is about 26 ps at SS, so a wide gap takes several at once. A
+      # clone may hang on another trunk net, so each driver gets its own chain.
+      foreach load $loads {
+        for {set count 0} {$count < max(1, round($gap / 26.0))} {incr count} {
+          insert_buffer -load_pins $load -buffer_cell $::tap_delay_buffer \
+            -buffer_name clk_tap_${column}_delay
+        }
       }
       incr moved
     }

@@ -37,7 +37,7 @@ Runs are named in `runs/`.
 | Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent) / 26 of 30 | `runs/mutants.rst` | top open, tile met |
 | Gate-level bench from random starts | passes | stops on an RTL assertion at the first edge | tile sign-off run | open |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met (tile) |
-| Top setup and hold | no negative slack | -199 ps setup, -116 ps hold after the tree, not routed | `runs/top_clock.rst` | open |
+| Top setup and hold | no negative slack | -1,957 ps setup, -377 ps hold after the tree and before repair, not routed | `runs/top_clock.rst` | open |
 | Clock-path slew, tile | at most 60 ps | 52.0 ps at SS, 44.9 ps at TT | `make clock-slew` (tile), sign-off | met (tile) |
 | SLVT share, tile / top | at most 25% | 0.7% (routed) / 0.7% (placed) | `make check-cell-mix` | met (tile) |
 | Gated flops, tile / top | at least 90% | 99.0% (routed) / 97.9% (placed) | `make check-cell-mix` | met (tile) |
@@ -65,15 +65,17 @@ need a reason from a report, a review or a failing test.
 The pending list is `signoff/pending`. In short:
 
 - The top has not been routed. Its clock runs as a trunk along the spine
-  (`runs/top_clock.rst`), with a mean register arrival near 960 ps at SS,
-  and after the tree setup stood at -199 ps at a clock gate's enable and
-  hold repair reached its cap with -116 ps left. The latency has to come
-  down before the top is routed.
-- The tile's ECO stage failed (its hold repair moved 2,666 cells and the
-  incremental global route overflowed), so the tile's final database was
-  written from the routed one by hand. Its hold at the flow's own margin
-  with `scan_en` free was -9 ps; the command's hold in both modes is
-  +11.0 ps.
+  with a tap for the registers and a tap for the tiles of each column,
+  balanced to each other near 1,015 ps at SS (`runs/top_clock.rst`). The
+  registers inside each tap still spread from 512 to 1,354 ps, which
+  points at the cloned clock gates' subtrees, and setup before repair
+  read -1,957 ps at clock gates' enables. That spread has to close before
+  the top is routed.
+- The tile's ECO stage does not finish. Its repair adds two hold buffers
+  for a -9.0 ps miss that its own extraction reads on scan inputs (the
+  command reads +11.0 ps), and the detailed router then takes up the whole
+  tile and once crashed (`runs/tile_backend.rst`). The tile's final
+  database was written from the routed one by the final stage's script.
 - The gate-level bench stops from random starts on the first edge, on an
   RTL assertion whose disable term is the registered core reset.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
