@@ -34,6 +34,11 @@ or clock rules, so the three that depend on those rules could never be
 dropped that way. No test was added, since none can catch them, and the RTL
 was not changed. The item stays open in the pending list.
 
+The top's draw was run again with the command's version 1.6d after the new
+extremes cases (``build/signoff/mutants_top3``). It caught the same 25 of
+30, and 16 of 20 in control logic, and reported that survivors were not
+tried for differences that no output uses, since the design is too large.
+
 Tile
 ----
 
