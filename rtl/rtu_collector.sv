@@ -100,15 +100,21 @@ module rtu_collector import rtu_pkg::*; (
   assign node_result_children = ~children_n_q;
   assign tri_result_payload = ~payload_n_q;
 
+  // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
+  // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
+  // of dynamic size, so the netlist stays as it is.
+  bit reset_seen [$];
+  assert property (@(posedge clk) 1'b1) if (!rst_n && $past(!rst_n)) reset_seen = {1'b1};
+
   // each register is a queue of one entry: it overflows if two results of its kind meet
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(node_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(tri_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0) $onehot0(node_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0) $onehot0(tri_valid));
 
   // idle result buses read zero
   for (genvar i = 0; i < ROW_TILES; i++) begin : g_idle
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
       !node_valid[i] |-> node_tag[i] == '0 && node_count[i] == '0 && node_children[i] == '0);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
       !tri_valid[i] |-> tri_tag[i] == '0 && !tri_hit[i] && tri_t[i] == '0 && tri_u[i] == '0 && tri_v[i] == '0
                          && tri_prim[i] == '0);
   end

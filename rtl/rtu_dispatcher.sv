@@ -407,12 +407,19 @@ module rtu_dispatcher import rtu_pkg::*; (
   assign record_valid = comp_q;
   assign record_data = {ray0_rdata[127:112], hit_rdata};
 
+  // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
+  // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
+  // of dynamic size, so the netlist stays as it is.
+  bit reset_seen [$];
+  assert property (@(posedge clk) 1'b1) if (!rst_n && $past(!rst_n)) reset_seen = {1'b1};
+
   // a row never carries two beats in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(cmd_valid_q && second_valid_q[cmd_row_q]));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+    !(cmd_valid_q && second_valid_q[cmd_row_q]));
 
   // a hit SRAM read never passes a pending hit write of its slot
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
     !(go_item && hit_request[pick_row] && pick_slot == hit_slot[pick_row]));
-  assert property (@(posedge clk) disable iff (!rst_n) go_comp |-> hit_request == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0) go_comp |-> hit_request == 2'b00);
 
 endmodule

@@ -60,6 +60,13 @@ module rtu_fetch_port import rtu_pkg::*; (
   assign fetch_tag = {port_q[38], port_q[7:0]};
   assign fetch_addr = port_q[37:8];
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count_q == 3'(DEPTH) && !pop));
+  // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
+  // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
+  // of dynamic size, so the netlist stays as it is.
+  bit reset_seen [$];
+  assert property (@(posedge clk) 1'b1) if (!rst_n && $past(!rst_n)) reset_seen = {1'b1};
+
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+    !(push && count_q == 3'(DEPTH) && !pop));
 
 endmodule

@@ -197,8 +197,15 @@ module rtu_fill_buffer import rtu_pkg::*; #(
   assign ev_discard = tail_beat && !(in_item_q && accepting_q);
   assign ev_stall = stall_q;
 
+  // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
+  // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
+  // of dynamic size, so the netlist stays as it is.
+  bit reset_seen [$];
+  assert property (@(posedge clk) 1'b1) if (!rst_n && $past(!rst_n)) reset_seen = {1'b1};
+
   // a head beat always finds a free half: the ready count leaves one, and no item is half filled then
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_write && head_full_q[target]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(tail_write && tail_full_q[fill_entry_q]));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0) !(head_write && head_full_q[target]));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+    !(tail_write && tail_full_q[fill_entry_q]));
 
 endmodule

@@ -311,9 +311,16 @@ module rtu_node_engine import rtu_pkg::*; (
     .res_children (res_children)
   );
 
+  // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
+  // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
+  // of dynamic size, so the netlist stays as it is.
+  bit reset_seen [$];
+  assert property (@(posedge clk) 1'b1) if (!rst_n && $past(!rst_n)) reset_seen = {1'b1};
+
   // contract checks
   // step[n] is set n - 1 cycles after a node's beat 0 stood on the input registers.
-  assert property (@(posedge clk) disable iff (!rst_n) !node_beat0 || (step[NODE_INTERVAL:2] == '0))
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+                   !node_beat0 || (step[NODE_INTERVAL:2] == '0))
     else $error("node item less than NODE_INTERVAL cycles after the previous one");
 
 endmodule

@@ -120,8 +120,15 @@ module rtu_slot_state import rtu_pkg::*; (
   assign fill_restart = restart_q[fill_slot];
   assign flag_restart = restart_q[done_slot];
 
+  // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
+  // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
+  // of dynamic size, so the netlist stays as it is.
+  bit reset_seen [$];
+  assert property (@(posedge clk) 1'b1) if (!rst_n && $past(!rst_n)) reset_seen = {1'b1};
+
   // a stack-mode triangle result never meets a bank result of its own slot, and never belongs to a restart ray
-  assert property (@(posedge clk) disable iff (!rst_n) !(tri_valid && result_valid && tri_slot == result_slot));
-  assert property (@(posedge clk) disable iff (!rst_n) tri_valid |-> !restart_q[tri_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+    !(tri_valid && result_valid && tri_slot == result_slot));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0) tri_valid |-> !restart_q[tri_slot]);
 
 endmodule

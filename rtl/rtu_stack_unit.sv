@@ -413,24 +413,35 @@ module rtu_stack_unit import rtu_pkg::*; #(
                       : pop_access[1] ? p1_slot_q[5:0] : p2_slot_q[5:0];
   assign bank1_wdata = bank_wdata[1];
 
+  // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
+  // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
+  // of dynamic size, so the netlist stays as it is.
+  bit reset_seen [$];
+  assert property (@(posedge clk) 1'b1) if (!rst_n && $past(!rst_n)) reset_seen = {1'b1};
+
   // one access a bank and cycle: the calendar keeps a result read off the bank that the previous result
   // writes, and pops keep off both
   for (genvar b = 0; b < 2; b++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
       $onehot0({result_read[b], result_hold[b], pop_access[b], pop_write[b]}));
   end
 
   // only a ray in restart mode sends a triangle result through the calendar, and the calendar predicts every
   // node result
-  assert property (@(posedge clk) disable iff (!rst_n) tri_merge_q |-> tri_result_valid && restart_mode);
-  assert property (@(posedge clk) disable iff (!rst_n) !(tri_merge_q && node_result_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) node_result_valid |-> $past(arrive_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+    tri_merge_q |-> tri_result_valid && restart_mode);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0) !(tri_merge_q && node_result_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+    node_result_valid |-> $past(arrive_valid));
 
   // a stack-mode word is never empty when popped, and a push never passes the stack depth
-  assert property (@(posedge clk) disable iff (!rst_n) p2_valid_q && !p2_fresh_q && !pop_restart |-> pop_depth != 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) result_valid && push_mode |-> depth_sum <= 5'(STACK_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+    p2_valid_q && !p2_fresh_q && !pop_restart |-> pop_depth != 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+    result_valid && push_mode |-> depth_sum <= 5'(STACK_DEPTH));
 
   // the hit write request is served within two cycles, so a second one never finds it full
-  assert property (@(posedge clk) disable iff (!rst_n) !(hit_load && hit_valid_q && !hit_grant));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+    !(hit_load && hit_valid_q && !hit_grant));
 
 endmodule

@@ -140,8 +140,14 @@ module rtu_tile import rtu_pkg::*; (
     end
   end
 
+  // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
+  // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
+  // of dynamic size, so the netlist stays as it is.
+  bit reset_seen [$];
+  assert property (@(posedge clk) 1'b1) if (!rst_n && $past(!rst_n)) reset_seen = {1'b1};
+
   // contract checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
                    !(in_valid && in_last) || ($past(in_valid) && !$past(in_last) && ($past(in_kind) == in_kind)
                                               && ($past(in_tag) == in_tag)))
     else $error("beat 1 without beat 0");

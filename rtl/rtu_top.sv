@@ -435,6 +435,12 @@ module rtu_top import rtu_pkg::*; (
   // the top's own chains are stitched by the flow
   assign scan_out[SCAN_CHAINS-1:TILES] = '0;
 
+  // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
+  // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
+  // of dynamic size, so the netlist stays as it is.
+  bit reset_seen [$];
+  assert property (@(posedge clk) 1'b1) if (!core_rst_n && $past(!core_rst_n)) reset_seen = {1'b1};
+
   // tile contract and latency checks
   // The limits of 28 and 60 cycles on the latency constants are held by checks/tile_latency.py, not
   // here, because an assertion on a constant would stop every simulation while the triangle limit is open.
@@ -445,9 +451,11 @@ module rtu_top import rtu_pkg::*; (
   for (genvar r = 0; r < 2; r++) begin : g_check_row
     // Every calendar result reaches the row exactly when the calendar expects it, on the expected bank: a node
     // result, or a triangle result with no node result beside it.
-    assert property (@(posedge clk) disable iff (!core_rst_n) arrive_node[r] |-> arrive_valid[r]);
-    assert property (@(posedge clk) disable iff (!core_rst_n) arrive_valid[r] |-> arrive_node[r] || arrive_tri[r]);
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
+      arrive_node[r] |-> arrive_valid[r]);
+    assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
+      arrive_valid[r] |-> arrive_node[r] || arrive_tri[r]);
+    assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
       arrive_valid[r] |-> arrive_slot[r][6] == arrive_bank[r]);
 
     for (genvar i = 0; i < ROW_TILES; i++) begin : g_check_tile
@@ -455,22 +463,22 @@ module rtu_top import rtu_pkg::*; (
       assign tri_start[r][i] = work_valid[r][i] && !work_last[r] && work_kind[r] == KIND_TRI;
 
       // result timing per tile, engine and slot; after a core reset the calendar no longer expects older items
-      assert property (@(posedge clk) disable iff (!core_rst_n)
+      assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
         arrive_valid[r] && $past(node_start[r][i], NODE_LATENCY)
         |-> node_valid[r][i] && node_tag[r][i] == $past(work_tag[r], NODE_LATENCY));
-      assert property (@(posedge clk) disable iff (!core_rst_n)
+      assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
         node_valid[r][i] |-> $past(node_start[r][i], NODE_LATENCY));
       // Most triangle results are outside the calendar, so we check them against the start itself. Samples of
       // the reset 13 cycles apart see any core reset of 16 cycles or more in between.
-      assert property (@(posedge clk) disable iff (!core_rst_n)
+      assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
         $past(tri_start[r][i], TRI_LATENCY) && $past(core_rst_n, TRI_LATENCY) && $past(core_rst_n, 52)
         && $past(core_rst_n, 39) && $past(core_rst_n, 26) && $past(core_rst_n, 13)
         |-> tri_valid[r][i] && tri_tag[r][i] == $past(work_tag[r], TRI_LATENCY));
-      assert property (@(posedge clk) disable iff (!core_rst_n)
+      assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
         tri_valid[r][i] |-> $past(tri_start[r][i], TRI_LATENCY));
 
       // beats of one item on consecutive cycles
-      assert property (@(posedge clk) disable iff (!core_rst_n)
+      assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
         work_valid[r][i] && !work_last[r] |=> work_valid[r][i] && work_last[r]);
 
       // Engine intervals. A core reset of 16 cycles or more clears the engines, and sampling the reset at
@@ -481,17 +489,17 @@ module rtu_top import rtu_pkg::*; (
         localparam int Q3 = 3 * k / 4 > 0 ? 3 * k / 4 : 1;
 
         if (k < NODE_INTERVAL) begin : g_node
-          assert property (@(posedge clk) disable iff (!core_rst_n)
+          assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
             node_start[r][i] && $past(core_rst_n, k) && $past(core_rst_n, Q1) && $past(core_rst_n, Q2)
             && $past(core_rst_n, Q3) |-> !$past(node_start[r][i], k));
         end
         if (k < TRI_INTERVAL) begin : g_tri
-          assert property (@(posedge clk) disable iff (!core_rst_n)
+          assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
             tri_start[r][i] && $past(core_rst_n, k) && $past(core_rst_n, Q1) && $past(core_rst_n, Q2)
             && $past(core_rst_n, Q3) |-> !$past(tri_start[r][i], k));
         end
         if (k > TRI_INTERVAL) begin : g_tri_late
-          assert property (@(posedge clk) disable iff (!core_rst_n)
+          assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
             tri_start[r][i] && !$past(tri_start[r][i], TRI_INTERVAL) && $past(core_rst_n, k) && $past(core_rst_n, Q1)
             && $past(core_rst_n, Q2) && $past(core_rst_n, Q3) |-> !$past(tri_start[r][i], k));
         end

@@ -564,22 +564,30 @@ module rtu_tri_engine
   assign last_dest = back_dest[2];
   assign fresh_active = active[fresh];
 
+  // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
+  // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
+  // of dynamic size, so the netlist stays as it is.
+  bit reset_seen [$];
+  assert property (@(posedge clk) 1'b1) if (!rst_n && $past(!rst_n)) reset_seen = {1'b1};
+
   // A new triangle needs its context free, and comes exactly TRI_INTERVAL or at least TRI_GAP
   // cycles after the previous one, whose age is one ahead of that distance at the new beat 0.
-  assert property (@(posedge clk) disable iff (!rst_n) !beat0 || !fresh_active)
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0) !beat0 || !fresh_active)
     else $error("triangle arrives while its context is busy");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
                    !(beat0 && active[newest]) || previous_age == 7'(TRI_INTERVAL + 1) || previous_age >= 7'(TRI_GAP + 1))
     else $error("triangle arrives in a cycle the interval rule forbids");
-  assert property (@(posedge clk) disable iff (!rst_n) !$past(beat0) || beat1)
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0) !$past(beat0) || beat1)
     else $error("triangle beat 1 missing after beat 0");
-  assert property (@(posedge clk) disable iff (!rst_n) !beat1 || $past(beat0))
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0) !beat1 || $past(beat0))
     else $error("triangle beat 1 without beat 0");
-  assert property (@(posedge clk) disable iff (!rst_n) !(next_row[0].valid && next_row[1].valid))
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+                   !(next_row[0].valid && next_row[1].valid))
     else $error("issue slot collision between the two triangles");
-  assert property (@(posedge clk) disable iff (!rst_n) fma_valid == back_valid[2])
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0) fma_valid == back_valid[2])
     else $error("write-back out of step with the multiply-add");
-  assert property (@(posedge clk) disable iff (!rst_n) !res_valid || (back_valid[2] && last_dest == D_RES_V))
+  assert property (@(posedge clk) disable iff (!rst_n || reset_seen.size() == 0)
+                   !res_valid || (back_valid[2] && last_dest == D_RES_V))
     else $error("result cycle without the last operation");
 
 endmodule

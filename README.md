@@ -14,17 +14,21 @@ OpenROAD flow.
 The design is **not signed off**. The RTL is frozen (see below). The tile
 has been routed to GDS and has had a whole `signoff run` (recorded in
 `runs/signoff.csv`), which failed on mutants and the gate-level bench,
-with timing, clocks, DRC, LVS, power and IR passing. Both misses are now
-in the pending list. The top stopped after its clock tree, where
-repair did not close, and has no GDS or sign-off run yet.
+with timing, clocks, DRC, LVS, power and IR passing. Since then the tile's
+mutants reach 26 of 30 with new cases and its gate-level bench passes
+after a change to the RTL's assertions only, each in a run of that check
+alone. The top stopped after its clock tree, whose registers are not yet
+balanced, and has no routing, GDS or sign-off run.
 
 ## Targets
 
 Tile figures are from the command's run on the routed tile
 (`runs/tile_backend.rst`) and the own checks on it, made with the flow of
-commit `7d0246f`; the final stage was run by hand from the routed database,
-since the ECO stage failed. Top figures are from its placement and clock
-tree stages in the same session, against the tile's clock-tree-stage views.
+commit `7d0246f`; the final stage's script was run on the routed database,
+since the ECO stage does not finish. The tile's mutant and gate-level
+figures are from runs of those checks alone at commit `810dc8b` and later.
+Top figures are from its clock-tree stage at commit `2cccc96`, stopped
+before repair, on a placement against the routed tile's views.
 Runs are named in `runs/`.
 
 | Target | Limit | Measured | Run | State |
@@ -35,7 +39,7 @@ Runs are named in `runs/`.
 | Triangle result latency | at most 60 cycles | 65 | `checks/tile_latency.py`, `runs/tri_latency.rst` | open |
 | Coverage, lines and branches | at least 90% | top 100% / 99.9%, tile 100% / 99.8% | `signoff --only coverage` | met |
 | Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent) / 26 of 30 | `runs/mutants.rst` | top open, tile met |
-| Gate-level bench from random starts | passes | stops on an RTL assertion at the first edge | tile sign-off run | open |
+| Gate-level bench from random starts | passes | tile passes from three random starts and all ones | `signoff --only gatesim` (tile) | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met (tile) |
 | Top setup and hold | no negative slack | -1,957 ps setup, -377 ps hold after the tree and before repair, not routed | `runs/top_clock.rst` | open |
 | Clock-path slew, tile | at most 60 ps | 52.0 ps at SS, 44.9 ps at TT | `make clock-slew` (tile), sign-off | met (tile) |
@@ -53,12 +57,19 @@ limited by triangle engines (`runs/rate.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `d58e767`, the last RTL change, which moved the
-multiply-add's subtract select into stage 1 for a 41.6 ps miss at
+The RTL is frozen at commit `d58e767`, the last change to its logic, which
+moved the multiply-add's subtract select into stage 1 for a 41.6 ps miss at
 placement (`runs/tile_backend.rst`). From there the bench covers 100% of
 the RTL's lines at both levels and 99.9% (top) and 99.8% (tile) of its
 branches, as the command's coverage check counts them. Later RTL changes
 need a reason from a report, a review or a failing test.
+
+One change has been made since, to assertions only. The gate-level bench
+failed from random starts on assertions whose disable term was a
+registered reset that itself starts random. Each assertion is now also
+held off until the reset has been sampled at two edges in a row, recorded
+in a queue that synthesis does not read. Both levels' synthesized netlists
+are byte-identical before and after, so the freeze of the logic stands.
 
 ## What is open
 
@@ -76,8 +87,6 @@ The pending list is `signoff/pending`. In short:
   command reads +11.0 ps), and the detailed router then takes up the whole
   tile and once crashed (`runs/tile_backend.rst`). The tile's final
   database was written from the routed one by the final stage's script.
-- The gate-level bench stops from random starts on the first edge, on an
-  RTL assertion whose disable term is the registered core reset.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The tile now catches 26 of 30 with new
   extremes cases, and its whole sign-off run has not been repeated.
