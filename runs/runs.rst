@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. WNS and TNS are setup at SS
-with ideal clocks unless the stage says otherwise. (SO) marks the sign-off
+with ideal clocks unless the stage says otherwise. Rows 17 and 18 are
+before repair, with propagated clocks on estimated parasitics. (SO) marks the sign-off
 command's figure on the extracted layout. Hold, overflow and DRC
 are not measured before routing.
 
@@ -25,4 +26,7 @@ No.  Run                      Stage        WNS (ps)   TNS (ps)   Hold  Overflow 
 14   tile, spread pins        detail rte   +1.8 (SO)  0          +11   0         0    44,581 cells   tile_backend.rst
 15   top, stock tree          clock tree   -1,978     \-         -590  \-        \-   \-             top_clock.rst
 16   top, spine trunk         clock tree   -199       \-         -116  \-        \-   17,473 bufs    top_clock.rst
+17   top, column taps         clock tree   -1,050     \-         \-    \-        \-   \-             top_clock.rst
+18   top, all regs balanced   clock tree   -1,957     \-         -377  \-        \-   \-             top_clock.rst
+19   tile, ECO, locked cells  ECO          \-         \-         -9.0  \-        \-   2 bufs         tile_backend.rst
 ===  =======================  ===========  =========  =========  ====  ========  ===  =============  ===========================
