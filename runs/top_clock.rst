@@ -136,5 +136,16 @@ is 212 ps, and a cloned gate sits at the middle of its registers, up to
 lie hundreds of microns apart and its subtree is much deeper than its
 neighbours'. Clustering the clones' registers by distance in both
 directions, and balancing the gated subtrees of each tap against each
-other, is the next step. The top has no clock-tree database from this
-pass.
+other, is the next step.
+
+The latest register of that run, ``dispatcher.hit_data[24]`` at 1,354 ps
+(2,444 ps in the next cycle's capture), hangs directly on
+``clone_1__73010_``, a copy of a clock gate that the resizer made after the
+tree was built. It has no subtree of its own, so its output alone takes
+250 ps at SS into all its registers, besides a tap delay chain of its own.
+Another run without ``-repair_clock_nets`` on the tree builder gave the
+same tap arrivals, skew (842 ps) and slacks, so these copies come from a
+later net repair in the stage. Keeping clock gates and tap drivers from
+being copied after the tree, or building trees below the copies, comes
+before any change to the clustering. The top has no clock-tree database
+from this pass.
