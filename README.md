@@ -78,10 +78,11 @@ The pending list is `signoff/pending`. In short:
 - The top has not been routed. Its clock runs as a trunk along the spine
   with a tap for the registers and a tap for the tiles of each column,
   balanced to each other near 1,015 ps at SS (`runs/top_clock.rst`). The
-  registers inside each tap still spread from 512 to 1,354 ps, which
-  points at the cloned clock gates' subtrees, and setup before repair
-  read -1,957 ps at clock gates' enables. That spread has to close before
-  the top is routed.
+  registers inside each tap still spread from 512 to 1,354 ps, and setup
+  before repair read -1,957 ps at clock gates' enables. The latest
+  registers hang on copies of clock gates that a net repair made after the
+  tree, with no subtree below them. That spread has to close before the
+  top is routed.
 - The tile's ECO stage does not finish. Its repair adds two hold buffers
   for a -9.0 ps miss that its own extraction reads on scan inputs (the
   command reads +11.0 ps), and the detailed router then takes up the whole
