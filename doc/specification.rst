@@ -431,7 +431,12 @@ Collectors and results
   The north and south collectors take the results of their row and queue
   them for the stack unit of that half in one node register and one
   triangle register, and the stack unit pushes node children or advances
-  the trail. Triangle hits are written to the hit SRAM before the ray's
+  the trail. The results are first taken into the collector's arrival
+  registers, a cycle after they leave the tiles, so that no path crosses
+  the spine and the stack unit in one cycle. The stack bank read takes its
+  slot from the arrival registers, and the result registers hold the same
+  result a cycle later for the merge. The result calendar counts to the
+  arrival registers. Triangle hits are written to the hit SRAM before the ray's
   next read of it, so a ray's next item always sees its new ``tmax``. A tile drives its result fields to zero while their valid is
   low, so a collector only ORs the buses of its row.
 

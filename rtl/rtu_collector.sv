@@ -2,8 +2,9 @@
 // A row starts items at least two cycles apart, so at most one node result and at most one triangle result of
 // the row reach the tiles' outputs in a cycle. A tile's result fields read zero while their valid is low, so
 // the collector ORs the row's node buses into one register and its triangle buses into another, rather than
-// queueing or selecting. The slot of a calendar result also leaves unregistered, to address the stack bank read
-// in the same cycle.
+// queueing or selecting. Those arrival registers stand between the spine and the stack unit, as the partition
+// budget assumes, and the stack bank read takes its slot from them. The result registers behind them hold the
+// same result a cycle later, for the stack unit's merge, exactly as for a tile one cycle slower.
 module rtu_collector import rtu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -63,14 +64,47 @@ module rtu_collector import rtu_pkg::*; (
     end
   end
 
-  // a node result always goes to the stack bank, a triangle result only when no node stands beside it
-  assign arrive_node = node_any;
-  assign arrive_tri = tri_any;
-  assign arrive_slot = node_any ? node_slot : tri_slot;
-
-  // collector registers
+  // arrival registers
   // The wide fields are held inverted: our flops have only an inverted output, and the stack unit and the hit
   // write register then take them without an inverter per bit.
+  logic node_arrive_q;
+  logic tri_arrive_q;
+  logic [6:0] node_slot_q;
+  logic [6:0] tri_slot_q;
+  logic [2:0] count_q;
+  logic hit_q;
+  logic [127:0] children_arrive_n_q;
+  logic [127:0] payload_arrive_n_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node_arrive_q <= 1'b0;
+      tri_arrive_q <= 1'b0;
+    end else begin
+      node_arrive_q <= node_any;
+      tri_arrive_q <= tri_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_any) begin
+      node_slot_q <= node_slot;
+      count_q <= count;
+      children_arrive_n_q <= ~children;
+    end
+    if (tri_any) begin
+      tri_slot_q <= tri_slot;
+      hit_q <= hit;
+      payload_arrive_n_q <= ~payload;
+    end
+  end
+
+  // a node result always goes to the stack bank, a triangle result only when no node stands beside it
+  assign arrive_node = node_arrive_q;
+  assign arrive_tri = tri_arrive_q;
+  assign arrive_slot = node_arrive_q ? node_slot_q : tri_slot_q;
+
+  // result registers
   logic [127:0] children_n_q;
   logic [127:0] payload_n_q;
 
@@ -79,21 +113,21 @@ module rtu_collector import rtu_pkg::*; (
       node_result_valid <= 1'b0;
       tri_result_valid <= 1'b0;
     end else begin
-      node_result_valid <= node_any;
-      tri_result_valid <= tri_any;
+      node_result_valid <= node_arrive_q;
+      tri_result_valid <= tri_arrive_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (node_any) begin
-      node_result_slot <= node_slot;
-      node_result_count <= count;
-      children_n_q <= ~children;
+    if (node_arrive_q) begin
+      node_result_slot <= node_slot_q;
+      node_result_count <= count_q;
+      children_n_q <= children_arrive_n_q;
     end
-    if (tri_any) begin
-      tri_result_slot <= tri_slot;
-      tri_result_hit <= hit;
-      payload_n_q <= ~payload;
+    if (tri_arrive_q) begin
+      tri_result_slot <= tri_slot_q;
+      tri_result_hit <= hit_q;
+      payload_n_q <= payload_arrive_n_q;
     end
   end
 

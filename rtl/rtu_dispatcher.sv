@@ -84,10 +84,12 @@ module rtu_dispatcher import rtu_pkg::*; (
   output logic ev_tri_item
 );
 
-  // cycles from the start decision to beat 0 at the tile's ports
+  // cycles from the start decision to beat 0 at the tile's ports, and from a result at the tile's ports to
+  // the collector's arrival register
   localparam int SPINE_DELAY = 2;
-  localparam int NODE_POS = SPINE_DELAY + NODE_LATENCY;
-  localparam int TRI_POS = SPINE_DELAY + TRI_LATENCY;
+  localparam int COLLECT_DELAY = 1;
+  localparam int NODE_POS = SPINE_DELAY + NODE_LATENCY + COLLECT_DELAY;
+  localparam int TRI_POS = SPINE_DELAY + TRI_LATENCY + COLLECT_DELAY;
   localparam int CAL = TRI_POS + 2;
   localparam int WAIT_BITS = $clog2(NODE_INTERVAL);
   localparam int SINCE_BITS = $clog2(TRI_GAP + 1);

@@ -463,9 +463,10 @@ module rtu_top import rtu_pkg::*; (
       assign tri_start[r][i] = work_valid[r][i] && !work_last[r] && work_kind[r] == KIND_TRI;
 
       // result timing per tile, engine and slot; after a core reset the calendar no longer expects older items
+      // The calendar counts to the collector's arrival register, a cycle after the tile's ports.
       assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
-        arrive_valid[r] && $past(node_start[r][i], NODE_LATENCY)
-        |-> node_valid[r][i] && node_tag[r][i] == $past(work_tag[r], NODE_LATENCY));
+        arrive_valid[r] && $past(node_start[r][i], NODE_LATENCY + 1)
+        |-> $past(node_valid[r][i]) && $past(node_tag[r][i]) == $past(work_tag[r], NODE_LATENCY + 1));
       assert property (@(posedge clk) disable iff (!core_rst_n || reset_seen.size() == 0)
         node_valid[r][i] |-> $past(node_start[r][i], NODE_LATENCY));
       // Most triangle results are outside the calendar, so we check them against the start itself. Samples of
