@@ -76,9 +76,19 @@ $(TOP)/place.stamp: $(TILE_VIEWS)
 $(B)/%/place.odb: $(B)/%/place.stamp
 	$(call run_openroad,place)
 
+# spine drops, at the top only
+$(B)/%/spine.stamp: $(B)/%/place.odb FORCE
+	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/spine.tcl flow/constraints/$*_func.sdc)
+
+$(B)/%/spine.odb: $(B)/%/spine.stamp
+	$(call run_openroad,spine)
+
 # scan chains
 $(B)/%/scan.stamp: $(B)/%/place.odb FORCE
-	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/scan.tcl)
+	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/scan.tcl \
+	  $(if $(filter rtu_top,$*),$(TOP)/spine.odb))
+
+$(TOP)/scan.stamp: $(TOP)/spine.odb
 
 $(B)/%/scan.odb: $(B)/%/scan.stamp
 	$(call run_openroad,scan)
@@ -171,11 +181,12 @@ tile-gds: $(TILE)/final.gds
 tile-views: $(TILE_VIEWS)
 tile-check: $(TILE)/check_floorplan.txt
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-final top-gds top-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-spine top-scan top-cts top-route top-final top-gds top-check
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
+top-spine: $(TOP)/spine.odb
 top-scan: $(TOP)/scan.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb

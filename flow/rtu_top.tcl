@@ -33,6 +33,8 @@ set sram_channel 12.096
 set spine_srams {ray0 MY ray1 R0 ray2 MY hit R0}
 set north_stacks {stack0 MY stack1 R0}
 set south_stacks {stack2 MY stack3 R0}
+# Each row's collector registers are fenced into the west end of its strip.
+set collector_fence_width 40
 set pin_sides {
   left       {ray_* fetch* fill*}
   left_spine {clk rst_n}
@@ -40,7 +42,9 @@ set pin_sides {
   bottom     {axi_* scan_*}
 }
 array set pin_layers {horizontal {M4 M6} vertical {M5 M7}}
-set pin_spacing {-min_distance 1 -min_distance_in_tracks}
+# Pins four tracks apart spread each west bus over two to six times its packed length,
+# which leaves room for the hold buffers beside them.
+set pin_spacing {-min_distance 4 -min_distance_in_tracks}
 
 # power grid
 # M8 and M9 carry the mesh. M7 straps join it to the tiles' M6 pins, and the core's

@@ -1,5 +1,22 @@
 # rtu_top settings from scan to routing
 
+# spine drops
+# Each tile input on the spine gets a buffer in the spine above it, and each result
+# output one in the strip below it. Drops stand from 2 um off the tiles' edge to 1 um
+# short of the spine's middle, or 2 um short of the strip's far side.
+set placed_db spine.odb
+set drop_pattern work_*
+set strip_patterns {node_* tri_*}
+set drop_edge_gap 2.0
+set drop_middle_gap 1.0
+
+# hold buffers
+# The input ports' minimum delay of 0 asks a chain of hold buffers of each input bit.
+# The kit's HB cells, which the weak-drive rule bars, give more delay per cell, so from
+# here on repair may use them and needs fewer cells beside the west edge.
+set weak_cells [lsort -unique [lmap cell [get_lib_cells *xp*_ASAP7*] {get_name $cell}]]
+set kit_dont_use [lsearch -all -inline -not [concat [lsearch -all -inline -not $kit_dont_use *xp*_ASAP7*] $weak_cells] HB*]
+
 # scan
 # Chains 0 to 11 run through the tiles and are joined in the RTL. The top's own flops
 # take the other four, three on clk and one on axi_clk, so that no chain mixes clocks.

@@ -110,3 +110,51 @@ height and a way onto the tiles' pins that does not run along their edge
 (the tiles' pins inset from the edge, or the tiles' rows placed with a
 routing gap at their spine edge), and then fewer hold buffers at the west
 edge. Neither has been made in the flow.
+
+Drops at each bit's height
+--------------------------
+
+The probes above point at one cause. A bit of a row's bus enters all six
+tiles at the same offset along their spine edge, so every net that joins
+two or more tiles has its pins on one horizontal line, the tiles' edge,
+and the router's Steiner tree runs the bit along that line, in the row of
+routing cells that straddles the tiles' boundary. Spreading the repeaters
+helped only as far as the nets' own pins left the edge.
+
+The top now has a stage of its own after placement (``flow/scripts/spine.tcl``,
+database ``spine.odb``). It puts a BUFx2 in the spine above each of the
+tiles' 7,908 spine inputs, at a height set by the pin's rank along the
+tile's edge: rank 0 stands 2 um off the edge and the last rank 1 um short
+of the spine's middle. The placement's repeaters of each bit keep their
+place along the spine and move to the same height, so the whole run of a
+bit lies on one line inside the spine, and only the drops reach the edge,
+on M5. A first version removed the repeaters and let net repair buffer the
+runs again; that took 20,344 buffers in 1,326 nets against 7,670 before,
+and was dropped for the move. The tiles' result outputs get the same
+treatment in the strips (3,336 buffers).
+
+Probes with no extra rounds, on the placement of commit ``01676ba`` (the
+RTL before the collectors' arrival registers), logs
+``build/exp/spine1/grt.log`` and ``build/exp/spine2/grt.log``:
+
+=============================  ========  ========  ========  =======  ========
+Placement                      M2        M4        M6        Max H    Total
+=============================  ========  ========  ========  =======  ========
+as placed (row 23)             302,672   248,049   73,873    274      655,463
+spine drops                    31,347    49,043    7,222     9        103,810
+spine and strip drops          24,819    48,096    5,972     8        94,685
+=============================  ========  ========  ========  =======  ========
+
+Setup after the stage's repair stood at +1.7 ps with ideal clocks (22
+buffers for slew). What is left lies at the mouth of the spine beside the
+ray and hit SRAMs' pin channels (x 50 to 150 um), where the SRAMs' read
+data turns into the spine registers, and in the middle of the strips (x
+350 to 550 um), where up to 749 nets cross one section of the south
+strip, nearly all of them placement repeaters of the tiles' results on
+their way to the collector's OR. Those are counts with no rerouting; the
+flow's own global route reroutes for up to 50 rounds.
+
+The collector's OR was also tried as a chain from the east tile to the
+west one, with every link kept. Synthesis kept the links but did not use
+them: 1,616 link bits were driven and read by nothing, since the logic
+behind each link was rebuilt from the tiles' outputs. It was not kept.

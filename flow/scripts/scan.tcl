@@ -1,7 +1,7 @@
 # Scan: stitch the swapped flops into chains by location
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
-read_db $out/place.odb
+read_db $out/[expr {[info exists placed_db] ? $placed_db : "place.odb"}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

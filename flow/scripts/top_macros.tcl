@@ -67,3 +67,30 @@ foreach {stacks y} [list $north_stacks $north_y $south_stacks $south_y] {
   }
 }
 check_macros
+
+# collector fences
+# Each row's collector registers stand at the west end of its strip, beside the stack
+# bank that they address. Left free, the placer spread the arrival and result
+# registers evenly between the tiles and the stack unit, and the stack write data
+# then missed setup by 460 ps at placement.
+foreach {row stacks y_low y_high} [list \
+    0 $north_stacks [expr {$north_row_y + $tile_height}] $core_top \
+    1 $south_stacks $core_margin $south_row_y] {
+  set x_low 0
+  foreach {name orientation} $stacks {
+    set x_low [expr {max($x_low, [[[find_macro $name] getBBox] xMax] / double($dbu) + $macro_halo)}]
+  }
+  set region [odb::dbRegion_create $block collector_fence_$row]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round(($west_width + $collector_fence_width) * $dbu)}] [expr {round($y_high * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "g_row\\\[$row\\\].collector.*" [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "collector %d fence: %.1f to %.1f um by %.1f to %.1f um, %d registers" \
+    $row $x_low [expr {$west_width + $collector_fence_width}] $y_low $y_high $members]
+}

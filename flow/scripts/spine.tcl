@@ -1,0 +1,159 @@
+# Spine drops: one buffer above each tile input on the spine, its row's bit at a height of its own
+source $::env(FLOW_DIR)/scripts/setup.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
+read_db $out/place.odb
+apply_dont_use
+read_checked_sdc $::env(SDC_FUNC)
+set_parasitic_estimates
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set primary $vt_tag([lindex $place_vts 0])
+lassign [spine_span] spine_bottom spine_top
+set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
+
+# tile inputs on the spine edge
+# Every bit of a row's bus enters its six tiles at the same offset along their edge,
+# so a net that joins them has all its pins on one line, and the router runs it along
+# the row of routing cells at the edge. A buffer above each pin, at a height that
+# depends on the bit, moves the bit's run into the spine and leaves the edge to the
+# vertical drops.
+set drop_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} continue
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match $drop_pattern $name] || ![$iterm isInputSignal]} continue
+    if {[$iterm getNet] eq "NULL"} continue
+    lappend drop_pins $iterm
+  }
+}
+puts "spine drops: [llength $drop_pins] tile inputs"
+
+# drop heights
+# A bit's height follows its place along the tile's edge, from the edge inward, so
+# the drops and the runs spread evenly over each half of the spine, and over the strip
+# on the tile's other side.
+proc rank_table {iterms} {
+  set offsets {}
+  foreach iterm $iterms {
+    lappend offsets [[[$iterm getMTerm] getBBox] xMin]
+  }
+  set table {}
+  foreach offset [lsort -unique -integer $offsets] {
+    dict set table $offset [expr {double([dict size $table]) / max(1, [llength [lsort -unique $offsets]] - 1)}]
+  }
+  return $table
+}
+
+proc drop_height {iterm fractions} {
+  global spine_top spine_bottom spine_middle drop_edge_gap drop_middle_gap dbu
+  set fraction [dict get $fractions [[[$iterm getMTerm] getBBox] xMin]]
+  if {[[[$iterm getInst] getBBox] yMin] >= $spine_middle * $dbu} {
+    return [expr {$spine_top - $drop_edge_gap - $fraction * ($spine_top - $spine_middle - $drop_edge_gap - $drop_middle_gap)}]
+  }
+  return [expr {$spine_bottom + $drop_edge_gap + $fraction * ($spine_middle - $spine_bottom - $drop_edge_gap - $drop_middle_gap)}]
+}
+
+proc strip_drop_height {iterm fractions} {
+  global spine_middle strip_height drop_edge_gap dbu
+  set fraction [dict get $fractions [[[$iterm getMTerm] getBBox] xMin]]
+  set box [$iterm getBBox]
+  set edge [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set depth [expr {$drop_edge_gap + $fraction * ($strip_height - 2 * $drop_edge_gap)}]
+  if {[[[$iterm getInst] getBBox] yMin] >= $spine_middle * $dbu} {
+    return [expr {$edge + $depth}]
+  }
+  return [expr {$edge - $depth}]
+}
+
+set drop_fractions [rank_table $drop_pins]
+
+# repeaters
+# The placement's repeaters of each bit keep their place along the spine and move to
+# the bit's height, so that the whole run of a bit lies on one line.
+set moved {}
+foreach iterm $drop_pins {
+  set height [expr {round([drop_height $iterm $drop_fractions] * $dbu)}]
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {![dict exists $moved [$inst getName]]} {
+      $inst setLocation [lindex [$inst getLocation] 0] $height
+      dict set moved [$inst getName] 1
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+puts "spine drops: [dict size $moved] placement repeaters moved"
+
+# drops
+set drops 0
+foreach iterm $drop_pins {
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_$primary \
+    -location [list $x [drop_height $iterm $drop_fractions]] -buffer_name spine_drop
+  incr drops
+}
+puts "spine drops: $drops buffers"
+
+# strip drops
+# The results leave the tiles' other edge into the strip, where each bit is ORed
+# across the row, so the same holds there: a buffer below each output at the bit's
+# depth in the strip.
+set strip_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} continue
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set matched 0
+    foreach pattern $strip_patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    lappend strip_pins $iterm
+  }
+}
+set strip_fractions [rank_table $strip_pins]
+foreach iterm $strip_pins {
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell BUFx2_ASAP7_75t_$primary \
+    -location [list $x [strip_drop_height $iterm $strip_fractions]] -buffer_name strip_drop
+}
+puts "strip drops: [llength $strip_pins] buffers"
+
+detailed_placement
+
+# repair
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+# Buffer removal would take the drops out again.
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+detailed_placement
+optimize_mirroring
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_tns -max
+report_wns -max
+report_worst_slack -max
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $out/spine_setup_paths.txt
+puts [format "utilization %.1f%%" [core_utilization]]
+report_design_area
+
+write_db $out/spine.odb
