@@ -90,3 +90,9 @@ under legal inputs, by the arguments below. No proof was run for them.
 
 In the control draw, the three left need a NaN ``tmin`` (illegal) or a NaN
 determinant, whose NaN ``t`` is already rejected by the ``tmax`` test.
+
+The command's mutant check was run again with its version 1.6d on commit
+``bc1c9dc``, after the collectors' arrival registers (log
+``build/logs/signoff_rtl_s5.log``). It caught 25 of 30 again, 16 of 20 in
+control logic, with the same five survivors as in the table above, and
+again tried no proof of them at this size.

@@ -55,6 +55,7 @@ if {$setup < 0 || $hold < 0} {
   if {!$changed} {
     puts "ECO: repair changed no cell, routed layout passed on unchanged"
     file copy -force $out/route.odb $out/eco.odb
+    file mtime $out/eco.odb [clock seconds]
     exit
   }
   set locked {}
@@ -104,5 +105,7 @@ if {$setup < 0 || $hold < 0} {
   # Extraction drops the router's patches from the database in memory, so the
   # routed database is copied rather than written again.
   puts "ECO: no miss, routed layout passed on unchanged"
+  # The copy keeps the routed database's date, which make would take as out of date.
   file copy -force $out/route.odb $out/eco.odb
+  file mtime $out/eco.odb [clock seconds]
 }

@@ -69,10 +69,11 @@ foreach {stacks y} [list $north_stacks $north_y $south_stacks $south_y] {
 check_macros
 
 # collector fences
-# Each row's collector registers stand at the west end of its strip, beside the stack
-# bank that they address. Left free, the placer spread the arrival and result
-# registers evenly between the tiles and the stack unit, and the stack write data
-# then missed setup by 460 ps at placement.
+# Each row's collector registers, and the stack unit's copies of its results, stand
+# at the west end of the row's strip, beside the stack bank that they address. Left
+# free, the placer spread the arrival and result registers between the tiles and the
+# stack unit, and the stack write data missed setup by 460 ps at placement. The fence
+# takes a group, since the placers ignore a region's own members.
 foreach {row stacks y_low y_high} [list \
     0 $north_stacks [expr {$north_row_y + $tile_height}] $core_top \
     1 $south_stacks $core_margin $south_row_y] {
@@ -84,11 +85,17 @@ foreach {row stacks y_low y_high} [list \
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
     [expr {round(($west_width + $collector_fence_width) * $dbu)}] [expr {round($y_high * $dbu)}]
+  set group [odb::dbGroup_create $region collector_$row]
+  set patterns [list "g_row\\\[$row\\\].collector.*" "g_half\\\[$row\\\].stack_unit.*_result_*"]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string match "g_row\\\[$row\\\].collector.*" [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
-      $region addInst $inst
-      incr members
+    if {![[$inst getMaster] isSequential]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
     }
   }
   puts [format "collector %d fence: %.1f to %.1f um by %.1f to %.1f um, %d registers" \

@@ -56,19 +56,25 @@ limited by triangle engines (`runs/rate.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `d58e767`, the last change to its logic, which
-moved the multiply-add's subtract select into stage 1 for a 41.6 ps miss at
-placement (`runs/tile_backend.rst`). From there the bench covers 100% of
-the RTL's lines at both levels and 99.9% (top) and 99.8% (tile) of its
-branches, as the command's coverage check counts them. Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL is frozen at commit `bc1c9dc`, the last change to its logic. After
+the top's clock tree, setup missed by 271.3 ps on paths that ran from the
+east tiles' results across the spine into the stack unit in one cycle
+(`runs/top_clock.rst`). Each row's collector now takes its results into
+arrival registers first, as the partition budget in the specification
+assumes, and the stack unit sees every result a cycle later; the result
+calendar counts that cycle. The bench passes (15 of 15 items), the rate
+is 876 items a kilocycle, and the bench covers 100% of the RTL's lines and
+99.9% of its branches at the top, as the command's coverage check counts
+them (`build/logs/signoff_rtl_s5.log`). The tile's RTL is unchanged since
+commit `d58e767`. Later RTL changes need a reason from a report, a review
+or a failing test.
 
-One change has been made since, to assertions only. The gate-level bench
-failed from random starts on assertions whose disable term was a
-registered reset that itself starts random. Each assertion is now also
-held off until the reset has been sampled at two edges in a row, recorded
-in a queue that synthesis does not read. Both levels' synthesized netlists
-are byte-identical before and after, so the freeze of the logic stands.
+An earlier change touched assertions only. The gate-level bench failed
+from random starts on assertions whose disable term was a registered
+reset that itself starts random. Each assertion is now also held off
+until the reset has been sampled at two edges in a row, recorded in a
+queue that synthesis does not read, and both levels' synthesized netlists
+were byte-identical before and after.
 
 ## What is open
 
