@@ -156,4 +156,14 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 puts [format "utilization %.1f%%" [core_utilization]]
 report_design_area
 
+# fences
+# The collector fences steer placement only. The clock tree's buffers and loads join no
+# group, and one placed in the middle of a fence could not leave it when legalized.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 write_db $out/spine.odb
