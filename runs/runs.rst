@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. WNS and TNS are setup at SS
 with ideal clocks unless the stage says otherwise. Rows 17 and 18 are
-before repair and row 21 after it, with propagated clocks on estimated
+before repair and rows 21 and 33 after it, with propagated clocks on estimated
 parasitics. (SO) marks the sign-off
 command's figure on the extracted layout. Hold, overflow and DRC
 are not measured before routing.
@@ -37,4 +37,11 @@ No.  Run                      Stage        WNS (ps)   TNS (ps)   Hold  Overflow 
 24   top, pins 4 tracks       global rte   \-         \-         \-    680,265   \-   0 rounds       top_route.rst
 25   top, spine repeaters     global rte   \-         \-         \-    389,504   \-   0 rounds       top_route.rst
 26   top, port regs early     clock tree   -232.4     \-         \-    \-        \-   15,436 hold    top_route.rst
+27   top, spine drops         global rte   \-         \-         \-    103,810   \-   0 rounds       top_route.rst
+28   top, spine+strip drops   global rte   \-         \-         \-    94,685    \-   0 rounds       top_route.rst
+29   bench, arrival regs      RTL          \-         \-         \-    \-        \-   876 items/kc   rtl_freeze.rst
+30   top, fence as region     placement    -314.0     -441,512   \-    \-        \-   ignored        top_route.rst
+31   top, fence as group      spine        +0.6       0          \-    \-        \-   152,177 cells  top_route.rst
+32   top, fenced, 15 rounds   global rte   \-         \-         \-    17,712    \-   159,282 at 0   top_route.rst
+33   top, HB hold cells       clock tree   -503.6     -83,888    +6.8  \-        \-   8,180 hold     top_clock.rst
 ===  =======================  ===========  =========  =========  ====  ========  ===  =============  ===========================

@@ -243,3 +243,31 @@ Neither the tree nor repair can recover 270 ps on these paths. A register
 stage for each row's results beside the tiles would, at one cycle more
 from a tile's result to the stack unit; that changes the top's RTL and
 its reference model, and has not been made.
+
+Clock tree on the fenced placement
+----------------------------------
+
+``make top-cts`` at commit ``709bd78`` (2,313 s, ``build/rtu_top/cts.log``)
+ran on the placement with spine drops and collector fences. Hold repair
+may now use the kit's HB delay cells, and the top's west pins stand four
+tracks apart:
+
+=========================  ================  ================
+Figure                     ``01676ba``       ``709bd78``
+=========================  ================  ================
+Taps after balance (ps)    819.7 to 840.7    817.5 to 839.1
+Leaf balance buffers       2,644             3,622
+Hold cells                 13,978 + 322      8,086 + 94
+Setup at the end (ps)      -271.3            -503.6
+Setup TNS (ps)             -358,610          -83,888
+Hold at the end (ps)       +6.4              +6.8
+=========================  ================  ================
+
+Of the hold cells, 8,009 are HB4xp67, about 127 ps each at SS. The worst
+setup path now ends at a collector arrival register, from a tile of the
+first column through the row's OR, and its last net carries 100 fF from
+an INVx11 with a slew of 2,084 ps at the register, which the stage's net
+repair had not buffered; that alone costs 690 ps of wire and a setup time
+of 223 ps. The other misses lie between -275 and -170 ps, on the same
+kind of path and inside the stack unit. The routing stage repairs nets
+and setup again on global-route parasitics.

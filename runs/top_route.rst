@@ -158,3 +158,44 @@ The collector's OR was also tried as a chain from the east tile to the
 west one, with every link kept. Synthesis kept the links but did not use
 them: 1,616 link bits were driven and read by nothing, since the logic
 behind each link was rebuilt from the tiles' outputs. It was not kept.
+
+Collector fences
+----------------
+
+The collectors' arrival registers gave the placer a chain of two register
+stages between the tiles and the stack unit, and it spread them along the
+strip: the stack unit's copy of a result slot stood at x = 649 um, and
+the stack banks' write data missed setup by 460 ps before repair and 314
+ps after it, with ideal clocks. Each row's collector registers and the
+stack unit's copies of its results (544 a row) are now fenced at the west
+end of the row's strip, from the stack banks' halo to 40 um east of the
+first tile column (``top_macros.tcl``). The first fence was a region with
+the registers as its members, which both placers ignore; the placement
+above was made with it. As a group of the region it holds, and the
+placement met setup with ideal clocks (+4.2 ps, +0.6 ps after the spine
+stage, 152,177 um2 of cells).
+
+The fences only steer placement. With them still in place, the clock-tree
+stage stopped in legalisation (DPL-0036), since the tree builder had put a
+clock load in the middle of a fence, farther from its edge than the
+legaliser reaches. The spine stage now removes them before it writes its
+database.
+
+Global route of the fenced placement
+------------------------------------
+
+The same probe on the spine stage's database of commit ``709bd78``
+(``build/exp/spine3``), once with no extra rounds and once with 15:
+
+=================  =======  =======  =======  =======  =======  ========
+Rounds             M2       M3       M4       M5       M6       Total
+=================  =======  =======  =======  =======  =======  ========
+0                  49,330   19,195   63,220   17,266   9,329    159,282
+15                 2,167    3,863    4,607    1,903    4,241    17,712
+=================  =======  =======  =======  =======  =======  ========
+
+Fifteen rounds took about 30 minutes. After them all of the overflow lies
+between x = 100 and 150 um, around the hit SRAM, which stands across the
+spine's mouth from y = 110 to 194 um, 6.5 um short of the first tile
+column: the SRAMs' data to and from the spine has to pass around it and
+through that gap. The spine and the strips are clear.
