@@ -528,16 +528,19 @@ Tracks
   ===========  ==================================  =======  ========
 
 Outline
-  The west region is 129.6 um wide, the channels between tiles 8.64 um and
-  the east margin 10.8 um. For ``TILES`` of 12 the top is 917.1 by 302.4
-  um (3.03:1), with rows of six tiles. At 14 or 16 tiles the tile is made
+  The west region is 142.6 um wide, the channels between tiles 8.64 um and
+  the east margin 10.8 um. For ``TILES`` of 12 the top is 930.1 by 302.4
+  um (3.08:1), with rows of six tiles. The ray and hit SRAMs stand across
+  the spine's mouth, so the SRAMs' data to and from the spine passes round
+  the hit SRAM, and a 19.4 um gap between it and the first tile column
+  carries those wires. At 14 or 16 tiles the tile is made
   narrower and taller at the same area, chosen to keep the outline at
   3:1.
 
   =========  ===========  =============  ==================
   ``TILES``  Row          Tile (um)      Top (um)
   =========  ===========  =============  ==================
-  12         6 tiles      122.3 x 88.6   917 x 302 (3.0:1)
+  12         6 tiles      122.3 x 88.6   930 x 302 (3.1:1)
   14         7 tiles      110 x 98       964 x 322 (3.0:1)
   16         8 tiles      102 x 107      1015 x 338 (3.0:1)
   =========  ===========  =============  ==================
@@ -549,6 +552,15 @@ Macros
   their pin edges facing a 12.1 um channel. ``stack0`` and ``stack1`` sit at
   the north-west corner and ``stack2`` and ``stack3`` at the south-west, in
   the same pairing. Every macro has a 2 um halo.
+
+Bus drops and collector fences
+  A bit of a row's bus enters the six tiles at the same place along their
+  edges, so a net joining them would run along the tiles' edge. Each tile
+  input on the spine therefore gets a buffer in the spine above it, at a
+  height set by the pin's place along the edge, and the bit's repeaters
+  stand at that height too. Each result output gets a buffer below it in
+  the strip in the same way. Each row's collector registers are fenced at
+  the west end of its strip during placement, beside the stack banks.
 
 Pins
   ``ray_*``, ``fetch*`` and ``fill*`` are on the west edge, with ``clk`` and

@@ -24,11 +24,11 @@ set spine_wires [expr {2 * 670}]
 set strip_wires {north 344 south 280}
 set strip_height 25.92
 set channel_width 8.64
-set west_width 129.6
+set west_width 142.56
 set east_width 10.8
 set tile_rows {0 {north R0} 1 {south MX}}
 set tile_name_pattern {g_row\[(\d+)\]\.g_tile\[(\d+)\]\.tile}
-set sram_gap 6.48
+set sram_gap 19.44
 set sram_channel 12.096
 set spine_srams {ray0 MY ray1 R0 ray2 MY hit R0}
 set north_stacks {stack0 MY stack1 R0}

@@ -199,3 +199,24 @@ between x = 100 and 150 um, around the hit SRAM, which stands across the
 spine's mouth from y = 110 to 194 um, 6.5 um short of the first tile
 column: the SRAMs' data to and from the spine has to pass around it and
 through that gap. The spine and the strips are clear.
+
+A wider gap at the spine's mouth
+--------------------------------
+
+The hit SRAM stood 6.5 um short of the first tile column, and all the
+wiring between the west region and the spine had to turn round it there.
+A build in a second checkout with the west region 12.96 um wider (142.56
+um) and that gap at 19.44 um, everything else the same, gave after the
+spine stage and the same probe with 15 rounds (``build/exp/gap/grt15.log``):
+
+=================  =======  =======  =======  =======  =======  ========
+Mouth gap          M2       M3       M4       M5       M6       Total
+=================  =======  =======  =======  =======  =======  ========
+6.48 um            2,167    3,863    4,607    1,903    4,241    17,712
+19.44 um           136      244      272      83       395      1,186
+=================  =======  =======  =======  =======  =======  ========
+
+The top is now 930.1 by 302.4 um. Setup with ideal clocks after the spine
+stage was +1.7 ps. The flow's own route of the narrower floorplan, started
+from its clock-tree database, had reached its 20th of 50 rounds after 45
+minutes when it was stopped for this one.
