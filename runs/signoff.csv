@@ -1,8 +1,8 @@
 name,figure,value
-rtu_tile,bench_cycles,25771
-rtu_tile,bench_items_per_kcycle,865
-rtu_tile,bench_load_end_ns,16882.5
-rtu_tile,bench_load_start_ns,9968.8
+rtu_tile,bench_cycles,25657
+rtu_tile,bench_items_per_kcycle,876
+rtu_tile,bench_load_end_ns,17076.2
+rtu_tile,bench_load_start_ns,14636.2
 rtu_tile,bench_tri_share_pct,19
 rtu_tile,cell_area_um2,6533.47
 rtu_tile,core_area_um2,10376.3
@@ -11,7 +11,7 @@ rtu_tile,excepted_endpoints,0
 rtu_tile,exceptions,2
 rtu_tile,hold_slack_ns,0.010976
 rtu_tile,period_ns,1.25
-rtu_tile,power_mw,10.0031
+rtu_tile,power_mw,10.5397
 rtu_tile,setup_slack_ns,0.001772
 rtu_tile,synth_cells,41206
 rtu_tile,timed_endpoints,28274
