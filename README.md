@@ -13,38 +13,43 @@ OpenROAD flow.
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built by `make` to GDS and its whole `signoff run` ends in
-**SIGNOFF PASS** (27 checks passed, at commit `01676ba`). The top has a
-balanced clock tree but misses setup by 271 ps after it, and its global
-route did not converge, so it has no detailed route, GDS or sign-off run.
+**SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top has been
+reworked for routing and timing this pass (arrival registers in the
+collectors, bus drops in the spine and strips, collector fences, a wider
+gap at the spine's mouth) and is in its routing stage; it has no GDS or
+sign-off run yet.
 
 ## Targets
 
 Tile figures are from the command's whole run on the final database that
-`make` wrote with the flow of commit `01676ba` (`runs/tile_backend.rst`,
-log `build/logs/signoff_tile_s4c.log`), and the own checks on the same
-layout made at commit `7d0246f`, before which the routed layout is
-unchanged. Top figures are from its clock-tree stage run by `make top-cts`
-at commit `01676ba`, on estimated parasitics (`runs/top_clock.rst`), and
-from a probe of its global route (`runs/top_route.rst`). Runs are named in
-`runs/`.
+`make` wrote, at commit `e696f46` (log `build/logs/signoff_tile_s5b.log`,
+`runs/tile_backend.rst`); the tile's layout has not changed since commit
+`01676ba`. Its own checks ran on the same layout at commit `7d0246f`. RTL
+figures are from `signoff run signoff/rtu_top.toml --only
+lock,design,bench,coverage,mutants` at commit `bc1c9dc`
+(`runs/rtl_freeze.rst`). Top figures are from its clock-tree stage run by
+`make top-cts` on the floorplan of commit `af19ea1`, on estimated
+parasitics (`runs/top_clock.rst`), and from probes of its global route
+(`runs/top_route.rst`). Runs are named in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bench on RTL, every record bit-exact | all runs pass | 11 of 11 runs pass | `signoff --only bench` | met |
-| Sustained rate | at least 850 items a kilocycle | 865 at a 19% triangle share | bench workload, `runs/rate.rst` | met |
+| Bench on RTL, every record bit-exact | all runs pass | 15 of 15 items pass | `signoff --only bench` | met |
+| Sustained rate | at least 850 items a kilocycle | 876 at a 19% triangle share | bench workload, `runs/rtl_freeze.rst` | met |
 | Node result latency | at most 28 cycles | 28 | `checks/tile_latency.py` | met |
 | Triangle result latency | at most 60 cycles | 65 | `checks/tile_latency.py`, `runs/tri_latency.rst` | open |
 | Coverage, lines and branches | at least 90% | top 100% / 99.9%, tile 100% / 99.8% | `signoff --only coverage` | met |
 | Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent) / 26 of 30 | `runs/mutants.rst`, tile sign-off run | top open, tile met |
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
-| Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | 856 to 942 ps (p1 857, p99 891) | `runs/top_clock.rst` | balanced, before routing |
-| Top setup and hold | no negative slack | -271.3 ps setup on 2,871 endpoints, +6.4 ps hold, after the tree, not routed | `runs/top_clock.rst` | open |
-| Top routing | no overflow, no violation | global-route probes: about 655,000 overflow at placement, 761,503 after the tree; flow's route not converged | `runs/top_route.rst` | open |
+| Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
+| Top setup and hold | no negative slack | -489.8 ps setup (TNS -77,818 ps), +8.2 ps hold, after the tree, not routed | `runs/top_clock.rst` | open |
+| Top routing | no overflow, no violation | global-route probe after 15 rounds: 1,186 overflow; flow's route running | `runs/top_route.rst` | open |
 | Clock-path slew, tile | at most 60 ps | 52.0 ps at SS, 44.9 ps at TT | `make clock-slew` (tile), sign-off | met (tile) |
 | SLVT share, tile / top | at most 25% | 0.7% (routed) / 0.7% (placed) | `make check-cell-mix` | met (tile) |
 | Gated flops, tile / top | at least 90% | 99.0% (routed) / 97.9% (placed) | `make check-cell-mix` | met (tile) |
-| Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.18% / not run / not run | tile sign-off run | open |
+| Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / not run / not run | tile sign-off run | open |
+| Tile power at TT, full load | no limit set | 10.54 mW | tile sign-off run | recorded |
 | Idle and partial-load power | at most 15% and 40% of full load | 2.6% and 26.0% on placed netlists without parasitics | `make power-shares` on placement | open (final netlists not run) |
 | Scan shift through every chain | passes | tile 1 chain, top 16 chains (stitched netlist) pass | `make scan-shift` | met (tile routed) |
 | Cells, tile / top | about 28,000 / 16,000 | 44,581 routed / 59,385 placed | sign-off `size`, `runs/placement.rst` | over the estimate |
@@ -80,31 +85,26 @@ were byte-identical before and after.
 
 The pending list is `signoff/pending`. In short:
 
-- The top misses setup by 271.3 ps after its clock tree (2,871 endpoints,
-  on estimated parasitics). The tree is balanced: register arrivals at SS
-  lie between 856 and 942 ps. The worst paths start at the east tiles'
-  results and cross the whole spine without a register into the stack
-  unit, the hit SRAM's write data and the gates of the collectors' own
-  registers. A register stage for each row's results beside its tiles
-  would cut them, at one more cycle; that is an RTL change and has not
-  been made (`runs/top_clock.rst`).
-- The top has not been routed. Its global route overflows along the
-  spine's edges already at placement, where the spine's repeaters stand
-  beside the tiles' pins, and after the clock tree also at the west edge,
-  where all 14,077 hold buffers stand on the input ports' paths: the taps
-  are balanced at SS, and at FF one input path's capturing register ran 49
-  ps behind the reference of its input delay of 0 (clocking the port
-  registers 80 ps early moved the misses downstream and took 15,436
-  buffers). Spreading the west pins four times wider changed nothing at
-  placement; spreading the spine's repeaters over its height cut the
-  placement's overflow from 655,463 to 389,504, and the rest lies along
-  the tiles' spine edge in the last columns. The flow's own global route
-  had not converged after 34 of its 50 rounds (`runs/top_route.rst`). So
-  the top has no GDS and no sign-off run, and flat timing, the summed IR
-  drop, the power shares on final netlists and the top's own checks on its
-  final layout have not run.
+- The top has no detailed route, GDS or sign-off run. Its global route
+  overflowed along the tiles' edges, since every bit of a row's bus
+  enters the six tiles at the same place along their edges, and around the
+  hit SRAM, which stands across the spine's mouth. A stage after placement
+  now puts a buffer above each tile input and below each result output at
+  a height set by the bit, and the gap between the hit SRAM and the tiles
+  is 19.44 um. A probe of that placement's global route came to 1,186
+  overflow after 15 rounds, against 761,503 with no rounds before this
+  pass (`runs/top_route.rst`). The flow's own route of it is running.
+- The top missed setup by 489.8 ps after its clock tree, on one net from
+  the collector's OR to an arrival register that the stage's net repair
+  left unbuffered (2,084 ps of slew); the other misses lie between -275
+  and -170 ps. The routing stage repairs nets and setup again
+  (`runs/top_clock.rst`).
+- Flat timing, the summed IR drop, the power shares on final netlists and
+  the top's own checks on its final layout have not run, since they need
+  the top's final layout.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
-  the ports (`runs/mutants.rst`).
+  the ports (`runs/mutants.rst`). The command's check, run again with its
+  version 1.6d, gives the same.
 - The triangle latency is 65 cycles against 60. Three schedules on the one
   multiply-add were tried and none reaches 60 (`runs/tri_latency.rst`).
 - `make signoff` has not been run from a clean checkout.
@@ -150,9 +150,10 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` at each level, and every own check (hours) |
-| `make tile-gds`, `make top-gds` | A level through synthesis, floorplan, grid, placement, scan, clock tree, routing, ECO and GDS |
+| `make tile-gds`, `make top-gds` | A level through synthesis, floorplan, grid, placement (and at the top its bus drops), scan, clock tree, routing, ECO and GDS |
 | `make tile-views` | The routed tile's abstract LEF and Liberty at SS, TT and FF, one corner a session |
 | `make tile-place`, `make top-place` | A level through placement only |
+| `make top-spine` | The top through its bus drops after placement |
 | `make cases` | Regenerate `tests/cases/` from the model |
 | `make pictures` | The layout pictures in `runs/` |
 | `make check-cell-mix` | SLVT share and gated flops of both routed levels |
