@@ -55,3 +55,10 @@ selection of each stack bank. The unit now takes rays more slowly while
 it is busy (256 slots busy at cycle 7,975 instead of 613), though the whole
 run ends sooner (25,771 cycles against 27,877). No timing run was made on
 the new dispatcher paths before the top's next placement.
+
+With the collectors' arrival registers (commit ``bc1c9dc``), which make
+every result reach the stack unit a cycle later, the same run gave 876
+items a kilocycle at a 19% triangle share over a full-load window from
+14,636 to 17,076 ns, and the whole run ended at cycle 25,657
+(``build/logs/signoff_rtl_s5.log``). Why the later result raised the rate
+was not analysed.
