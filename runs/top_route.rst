@@ -220,3 +220,16 @@ The top is now 930.1 by 302.4 um. Setup with ideal clocks after the spine
 stage was +1.7 ps. The flow's own route of the narrower floorplan, started
 from its clock-tree database, had reached its 20th of 50 rounds after 45
 minutes when it was stopped for this one.
+
+The flow's route of the wider gap
+---------------------------------
+
+``make top-gds`` started the routing stage from the clock-tree database
+of the wider gap (commit ``af19ea1``, with the stage databases of the
+second checkout copied in; their stamps match). Its global route had reached
+its 34th of 50 rounds after 105 minutes on one thread, and the rounds
+were slowing from about 1.5 to about 6 minutes each. The router prints no
+overflow between rounds, so whether it converges is not known; the probe
+on the placement alone (without the tree's 3,000 balance buffers and 8,100
+hold cells) came to 1,186 after 15 rounds. No detailed route, GDS or
+sign-off run of the top exists yet.
