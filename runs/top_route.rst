@@ -233,3 +233,10 @@ overflow between rounds, so whether it converges is not known; the probe
 on the placement alone (without the tree's 3,000 balance buffers and 8,100
 hold cells) came to 1,186 after 15 rounds. No detailed route, GDS or
 sign-off run of the top exists yet.
+
+The same probe with no extra rounds on that clock-tree database
+(``build/exp/cts_gap/grt0.log``) gave 160,444 overflow, M4 up to 10 and M3 up
+to 34 over a cell, in the same places as the placement's before its 15
+rounds: the spine's mouth, the middle of the north strip and, vertically,
+over the first tile column next to the collector fences, where only M7 is
+free. The tree's cells added little to what the rounds have to clear.
