@@ -228,7 +228,11 @@ The flow's route of the wider gap
 of the wider gap (commit ``af19ea1``, with the stage databases of the
 second checkout copied in; their stamps match). Its global route had reached
 its 34th of 50 rounds after 105 minutes on one thread, and the rounds
-were slowing from about 1.5 to about 6 minutes each. The router prints no
+were slowing from about 1.5 to about 6 minutes each. After its 49th round,
+at about 195 minutes, overflow was still left: the router dropped the
+non-default rule of one clock net (``_75012__clone4_gclk``, GRT-0273) and
+began another 50 rounds, as it had done on the narrower floorplan in the
+previous pass. It was still in those at the end of the session. The router prints no
 overflow between rounds, so whether it converges is not known; the probe
 on the placement alone (without the tree's 3,000 balance buffers and 8,100
 hold cells) came to 1,186 after 15 rounds. No detailed route, GDS or

@@ -44,7 +44,7 @@ parasitics (`runs/top_clock.rst`), and from probes of its global route
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
 | Top setup and hold | no negative slack | -489.8 ps setup (TNS -77,818 ps), +8.2 ps hold, after the tree, not routed | `runs/top_clock.rst` | open |
-| Top routing | no overflow, no violation | global-route probe after 15 rounds: 1,186 overflow; flow's route at round 34 of 50, not finished | `runs/top_route.rst` | open |
+| Top routing | no overflow, no violation | global-route probe after 15 rounds: 1,186 overflow; flow's route not converged after 50 rounds, then dropping clock-net rules and rerouting | `runs/top_route.rst` | open |
 | Clock-path slew, tile | at most 60 ps | 52.0 ps at SS, 44.9 ps at TT | `make clock-slew` (tile), sign-off | met (tile) |
 | SLVT share, tile / top | at most 25% | 0.7% (routed) / 0.7% (placed) | `make check-cell-mix` | met (tile) |
 | Gated flops, tile / top | at least 90% | 99.0% (routed) / 97.9% (placed) | `make check-cell-mix` | met (tile) |
@@ -93,8 +93,9 @@ The pending list is `signoff/pending`. In short:
   a height set by the bit, and the gap between the hit SRAM and the tiles
   is 19.44 um. A probe of that placement's global route came to 1,186
   overflow after 15 rounds, against 761,503 with no rounds before this
-  pass (`runs/top_route.rst`). The flow's own route of it had reached its
-  34th of 50 rounds after 105 minutes, slowing, and had not finished.
+  pass (`runs/top_route.rst`). The flow's own route of it had overflow left
+  after 50 rounds (about 195 minutes), and then began dropping the clock
+  nets' non-default rules one at a time and rerouting.
 - The top missed setup by 489.8 ps after its clock tree, on one net from
   the collector's OR to an arrival register that the stage's net repair
   left unbuffered (2,084 ps of slew); the other misses lie between -275
