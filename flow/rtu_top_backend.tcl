@@ -43,5 +43,8 @@ set balance_tolerance 15
 set hold_margin 10
 
 # routing
-set route_adjustment 0.25
-set route_threads 8
+# With 25% of each layer held back the global route still had overflow after 50
+# rounds around the spine's mouth; with 5% it has none after 15 rounds, and the
+# layers stay a fifth used on average (runs/top_route.rst).
+set route_adjustment 0.05
+set route_threads 12

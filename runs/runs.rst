@@ -44,4 +44,7 @@ No.  Run                      Stage        WNS (ps)   TNS (ps)   Hold  Overflow 
 31   top, fence as group      spine        +0.6       0          \-    \-        \-   152,177 cells  top_route.rst
 32   top, fenced, 15 rounds   global rte   \-         \-         \-    17,712    \-   159,282 at 0   top_route.rst
 33   top, HB hold cells       clock tree   -503.6     -83,888    +6.8  \-        \-   8,180 hold     top_clock.rst
+34   top, 15% held back       global rte   \-         \-         \-    >0        \-   40 rounds      top_route.rst
+35   top, 10% held back       global rte   \-         \-         \-    27        \-   30 rounds      top_route.rst
+36   top, 5% held back        global rte   \-         \-         \-    0         \-   13 rounds      top_route.rst
 ===  =======================  ===========  =========  =========  ====  ========  ===  =============  ===========================

@@ -244,3 +244,37 @@ to 34 over a cell, in the same places as the placement's before its 15
 rounds: the spine's mouth, the middle of the north strip and, vertically,
 over the first tile column next to the collector fences, where only M7 is
 free. The tree's cells added little to what the rounds have to clear.
+
+Layer adjustment
+----------------
+
+The routing stage holds back a share of every layer's tracks from the
+global router (``route_adjustment``), which was 25% at the top. The probe
+``build/exp/s6/grt_adj.tcl`` routed the clock-tree database of commit
+``af19ea1`` (the same database as above) with congestion allowed and 15
+rounds, at three shares, each on one thread (logs
+``build/exp/s6/grt_<share>.log``):
+
+=========  ================================================  ==========
+Held back  Outcome                                           Run time
+=========  ================================================  ==========
+15%        overflow left after 15 rounds; three clock nets'  stopped
+           rules dropped and still rerouting after 40        after 35 min
+10%        27 left after 30 rounds, one clock net's rule     33 min
+           dropped after the first 15
+5%         none left after 13 rounds                         13 min
+=========  ================================================  ==========
+
+With 5% held back the layers are a fifth used on average (M2 46%, M4 24%,
+M6 18%, M7 4%), and no routing cell is over. The remaining overflow at
+25%, 15% and 10% lay in a few cells at the spine's mouth and over the
+first tile column, which rerouting could not clear; the layers' average
+use shows that the top is not short of tracks as a whole. The top's
+routing stage now holds back 5% (``flow/rtu_top_backend.tcl``); the tile
+keeps 20%.
+
+The setting lives in the top's back-end file, which the scan, spine and
+clock-tree stages read too, so that change rebuilt the top from its spine
+stage; the rebuilt clock-tree database has the same size and the same
+figures as before (setup -489.8 ps, TNS -77,818 ps, hold +8.2 ps, 7,868
+and 239 hold buffers).
