@@ -102,11 +102,15 @@ $(B)/%/cts.odb: $(B)/%/cts.stamp
 	$(call run_openroad,cts)
 
 # routing
+# The top repairs before its global route rather than under it (route_top.tcl).
+ROUTE_SCRIPT_rtu_tile := route
+ROUTE_SCRIPT_rtu_top := route_top
 $(B)/%/route.stamp: $(B)/%/cts.odb FORCE
-	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/route.tcl flow/constraints/$*_func.sdc)
+	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/$(ROUTE_SCRIPT_$*).tcl \
+	  flow/constraints/$*_func.sdc)
 
 $(B)/%/route.odb: $(B)/%/route.stamp
-	$(call run_openroad,route)
+	$(call run_openroad,$(ROUTE_SCRIPT_$*))
 
 # ECO on the routed layout
 $(B)/%/eco.stamp: $(B)/%/route.odb FORCE

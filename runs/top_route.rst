@@ -278,3 +278,29 @@ clock-tree stages read too, so that change rebuilt the top from its spine
 stage; the rebuilt clock-tree database has the same size and the same
 figures as before (setup -489.8 ps, TNS -77,818 ps, hold +8.2 ps, 7,868
 and 239 hold buffers).
+
+Repair before the global route
+------------------------------
+
+With overflow gone, the flow's routing stage (``flow/scripts/route.tcl``,
+shared with the tile) went on to its repair on the global route's
+parasitics, which it runs under an incremental global route. Its net
+repair had not finished one of its 95,617 nets after 15 minutes; a stack
+trace of the process showed every repeater it made rerouting the whole
+grid (``FastRouteCore::getOverflow3D`` under ``updateDirtyRoutes``). On
+those parasitics setup read -758.4 ps and hold -36.8 ps before any
+repair. The stage was stopped.
+
+The clock-tree database held 28 nets over the kit's 320 ps slew limit
+(``build/exp/s6/slew_probe.tcl``), 25 of them from a collector's last OR,
+which the placer had put at x = 758 um between the east tiles, to the
+arrival register 580 um west of it in the fence (x = 178 um); the worst
+path of the clock-tree record (-489.8 ps) is one of them.
+
+The top now has a routing script of its own (``flow/scripts/route_top.tcl``,
+chosen in the ``Makefile``): it repairs nets, setup and hold on the same
+wire estimates as the clock-tree stage, with setup repair keeping every
+repeater, then routes. The ECO stage repairs what the routed layout still
+misses. Its detailed route and fill repeat those of ``route.tcl``, which
+can't change without rebuilding the tile's routing; they are to become
+one when the tile is next rebuilt.
