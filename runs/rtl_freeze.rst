@@ -7,19 +7,19 @@ report, a review or a failing test, and each is listed here.
 Changes after the first full placement
 --------------------------------------
 
-==========  ===========================================  ================================
-Commit      Change                                       Reason
-==========  ===========================================  ================================
-``d58e767`` The tile's multiply-add takes its subtract   Tile placement missed setup by
-            select in stage 1                            41.6 ps (``tile_backend.rst``)
-\-          Assertions held off until the reset has      The gate-level bench failed from
-            been sampled twice (logic unchanged,         random starts on a registered
-            netlists byte-identical)                     reset that starts random
-``bc1c9dc`` Each row's collector registers its results   The top missed setup by 271.3 ps
-            on arrival; the stack unit and the result    after its clock tree on paths
-            calendar see them a cycle later              across the spine into the stack
-                                                         unit (``top_clock.rst``)
-==========  ===========================================  ================================
+===========  ===========================================  ================================
+Commit       Change                                       Reason
+===========  ===========================================  ================================
+``d58e767``  The tile's multiply-add takes its subtract   Tile placement missed setup by
+             select in stage 1                            41.6 ps (``tile_backend.rst``)
+\-           Assertions held off until the reset has      The gate-level bench failed from
+             been sampled twice (logic unchanged,         random starts on a registered
+             netlists byte-identical)                     reset that starts random
+``bc1c9dc``  Each row's collector registers its results   The top missed setup by 271.3 ps
+             on arrival; the stack unit and the result    after its clock tree on paths
+             calendar see them a cycle later              across the spine into the stack
+                                                          unit (``top_clock.rst``)
+===========  ===========================================  ================================
 
 The last change moves the collector's existing OR of the row into arrival
 registers and keeps the old result registers behind them, so every result

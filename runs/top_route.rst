@@ -304,3 +304,36 @@ repeater, then routes. The ECO stage repairs what the routed layout still
 misses. Its detailed route and fill repeat those of ``route.tcl``, which
 can't change without rebuilding the tile's routing; they are to become
 one when the tile is next rebuilt.
+
+Global route and first detailed route of the repaired top
+---------------------------------------------------------
+
+``make top-gds`` at commit ``63bed1a`` (log ``build/rtu_top/route_top.log``,
+copied to ``build/exp/s6/route_top_drt_stopped.log``):
+
+- Repair on estimates: 42 slew violations, 81 buffers in 40 nets, 572 cells
+  resized, 17 buffers for setup, 636 hold buffers; with the estimates,
+  setup -135.0 ps (three endpoints, the worst ``scan_out[14]``) and hold
+  -56.5 ps (six endpoints left within the margin, the worst a tile's
+  ``scan_in``).
+- Global route: no overflow after 19 rounds (19 minutes), the layers 20%
+  used.
+- On the global route's parasitics: setup -331.8 ps, TNS -135,116 ps, hold
+  -48.8 ps. The worst paths run from the dispatcher's calendar to the hit
+  SRAM's write data (-331.8 ps: a net of 55 fF in the middle of the path
+  costs 411 ps) and into the enables of the clock gates of the check slots
+  (-324 ps: the gates' clock arrives at 627 ps against 857 ps at the
+  launching register, so the enable loses the 230 ps of the leaf tree below
+  the gate). The estimates had put these paths within the period.
+- Detailed route on 12 threads: 86,669 violations after its first pass (43
+  minutes, 39 GB at the peak), nearly all on M2 to M4 (M2: 15,588 end-of-line
+  keep-out, 10,750 shorts); its second pass had reached half of the die
+  after 38 minutes with 64,878. At that rate the stage could not end within
+  the session, so it was stopped, with neither setup nor the route near
+  closure.
+
+Detailed routing was started with the overflow gone but setup far from
+met, which was a mistake of order: the next routing run waits until setup
+on the global route's parasitics is nearly met. The first pass also shows
+that with 5% held back M2 is too full for the router to finish in a
+reasonable time.

@@ -13,11 +13,10 @@ OpenROAD flow.
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built by `make` to GDS and its whole `signoff run` ends in
-**SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top has been
-reworked for routing and timing this pass (arrival registers in the
-collectors, bus drops in the spine and strips, collector fences, a wider
-gap at the spine's mouth) and is in its routing stage; it has no GDS or
-sign-off run yet.
+**SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top's global
+route now ends with no overflow, but its setup on the global route's
+parasitics misses by 331.8 ps and its detailed route did not converge
+within a working session; it has no GDS or sign-off run yet.
 
 ## Targets
 
@@ -29,7 +28,8 @@ figures are from `signoff run signoff/rtu_top.toml --only
 lock,design,bench,coverage,mutants` at commit `bc1c9dc`
 (`runs/rtl_freeze.rst`). Top figures are from its clock-tree stage run by
 `make top-cts` on the floorplan of commit `af19ea1`, on estimated
-parasitics (`runs/top_clock.rst`), and from probes of its global route
+parasitics (`runs/top_clock.rst`), and from its routing stage run by
+`make top-gds` at commit `63bed1a`, stopped in detailed routing
 (`runs/top_route.rst`). Runs are named in `runs/`.
 
 | Target | Limit | Measured | Run | State |
@@ -43,8 +43,8 @@ parasitics (`runs/top_clock.rst`), and from probes of its global route
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
-| Top setup and hold | no negative slack | -489.8 ps setup (TNS -77,818 ps), +8.2 ps hold, after the tree, not routed | `runs/top_clock.rst` | open |
-| Top routing | no overflow, no violation | global-route probe after 15 rounds: 1,186 overflow; flow's route not converged after 50 rounds, then dropping clock-net rules and rerouting | `runs/top_route.rst` | open |
+| Top setup and hold | no negative slack | -331.8 ps setup (TNS -135,116 ps), -48.8 ps hold, on global-route parasitics after repair on estimates | `runs/top_route.rst` | open |
+| Top routing | no overflow, no violation | global route: no overflow after 19 rounds (5% of each layer held back); detailed route: 86,669 violations after its first pass, stopped in its second | `runs/top_route.rst` | open |
 | Clock-path slew, tile | at most 60 ps | 52.0 ps at SS, 44.9 ps at TT | `make clock-slew` (tile), sign-off | met (tile) |
 | SLVT share, tile / top | at most 25% | 0.7% (routed) / 0.7% (placed) | `make check-cell-mix` | met (tile) |
 | Gated flops, tile / top | at least 90% | 99.0% (routed) / 97.9% (placed) | `make check-cell-mix` | met (tile) |
@@ -86,21 +86,20 @@ were byte-identical before and after.
 The pending list is `signoff/pending`. In short:
 
 - The top has no detailed route, GDS or sign-off run. Its global route
-  overflowed along the tiles' edges, since every bit of a row's bus
-  enters the six tiles at the same place along their edges, and around the
-  hit SRAM, which stands across the spine's mouth. A stage after placement
-  now puts a buffer above each tile input and below each result output at
-  a height set by the bit, and the gap between the hit SRAM and the tiles
-  is 19.44 um. A probe of that placement's global route came to 1,186
-  overflow after 15 rounds, against 761,503 with no rounds before this
-  pass (`runs/top_route.rst`). The flow's own route of it had overflow left
-  after 50 rounds (about 195 minutes), and then began dropping the clock
-  nets' non-default rules one at a time and rerouting.
-- The top missed setup by 489.8 ps after its clock tree, on one net from
-  the collector's OR to an arrival register that the stage's net repair
-  left unbuffered (2,084 ps of slew); the other misses lie between -275
-  and -170 ps. The routing stage repairs nets and setup again
-  (`runs/top_clock.rst`).
+  has no overflow since the routing stage holds back 5% of each layer
+  rather than 25% (13 rounds on the clock-tree database, 19 after
+  repair), and the top has a routing script of its own that repairs on
+  wire estimates before routing, since repair under an incremental global
+  route rerouted the whole grid for each repeater. The detailed router's
+  first pass left 86,669 violations, mostly end-of-line keep-outs and
+  shorts on M2 to M4, and its second pass took about 75 minutes for half
+  the die, so the stage was stopped (`runs/top_route.rst`).
+- On the global route's parasitics the top misses setup by 331.8 ps (TNS
+  -135,116 ps over 2,154 endpoints) and hold by 48.8 ps. The worst paths
+  run from the dispatcher's calendar to the hit SRAM's write data, where
+  long nets cost far more than the estimates said, and into the clock
+  gates' enables, whose gate clock arrives about 230 ps before the
+  registers' leaves.
 - Flat timing, the summed IR drop, the power shares on final netlists and
   the top's own checks on its final layout have not run, since they need
   the top's final layout.
