@@ -8,45 +8,46 @@ parasitics. (SO) marks the sign-off
 command's figure on the extracted layout. Hold, overflow and DRC
 are not measured before routing.
 
-===  =======================  ===========  =========  =========  =====  ========  ======  =============  ===========================
-No.  Run                      Stage        WNS (ps)   TNS (ps)   Hold   Overflow  DRC     Area (um2)     Record
-===  =======================  ===========  =========  =========  =====  ========  ======  =============  ===========================
-1    tile, LVT and RVT        placement    -92.6      -282       \-     \-        \-      10,827 die     placement.rst
-2    tile, LVT                placement    -41.6      -91.8      \-     \-        \-      10,827 die     placement.rst
-3    top, first area          synthesis    \-         \-         \-     \-        \-      60,907 cells   placement.rst
-4    top, area rework         placement    +9.3       0          \-     \-        \-      277,346 die    placement.rst
-5    bench, 12 tiles          RTL          \-         \-         \-     \-        \-      773 items/kc   placement.rst
-6    bench, 14 tiles (trial)  RTL          \-         \-         \-     \-        \-      790 items/kc   placement.rst
-7    triangle schedules       RTL          \-         \-         \-     \-        \-      65 cycles      tri_latency.rst
-8    bench, rate rework       RTL          \-         \-         \-     \-        \-      865 items/kc   rate.rst
-9    top, gating and rate     placement    +8.0       0          \-     \-        \-      277,346 die    placement.rst
-10   tile, FMA select moved   placement    +3.9       0          \-     \-        \-      10,827 die     tile_backend.rst
-11   tile, stock tree         clock tree   +1.3       0          +15    \-        \-      +7.3% hold     tile_backend.rst
-12   tile, cloned gates       clock tree   +2.6       0          +14    \-        \-      +2.7% hold     tile_backend.rst
-13   tile, packed pins        global rte   \-         \-         \-     271       \-      10,827 die     tile_backend.rst
-14   tile, spread pins        detail rte   +1.8 (SO)  0          +11    0         0       44,581 cells   tile_backend.rst
-15   top, stock tree          clock tree   -1,978     \-         -590   \-        \-      \-             top_clock.rst
-16   top, spine trunk         clock tree   -199       \-         -116   \-        \-      17,473 bufs    top_clock.rst
-17   top, column taps         clock tree   -1,050     \-         \-     \-        \-      \-             top_clock.rst
-18   top, all regs balanced   clock tree   -1,957     \-         -377   \-        \-      \-             top_clock.rst
-19   tile, ECO, locked cells  ECO          \-         \-         -9.0   \-        \-      2 bufs         tile_backend.rst
-20   tile, ECO via SPEF       ECO          +1.8 (SO)  0          +11    \-        0       0 bufs         tile_backend.rst
-21   top, regrouped gates     clock tree   -271.3     -358,610   +6.4   \-        \-      14,300 hold    top_clock.rst
-22   top, first global route  global rte   \-         \-         \-     761,503   \-      0 rounds       top_route.rst
-23   top, placed, as is       global rte   \-         \-         \-     655,463   \-      0 rounds       top_route.rst
-24   top, pins 4 tracks       global rte   \-         \-         \-     680,265   \-      0 rounds       top_route.rst
-25   top, spine repeaters     global rte   \-         \-         \-     389,504   \-      0 rounds       top_route.rst
-26   top, port regs early     clock tree   -232.4     \-         \-     \-        \-      15,436 hold    top_route.rst
-27   top, spine drops         global rte   \-         \-         \-     103,810   \-      0 rounds       top_route.rst
-28   top, spine+strip drops   global rte   \-         \-         \-     94,685    \-      0 rounds       top_route.rst
-29   bench, arrival regs      RTL          \-         \-         \-     \-        \-      876 items/kc   rtl_freeze.rst
-30   top, fence as region     placement    -314.0     -441,512   \-     \-        \-      ignored        top_route.rst
-31   top, fence as group      spine        +0.6       0          \-     \-        \-      152,177 cells  top_route.rst
-32   top, fenced, 15 rounds   global rte   \-         \-         \-     17,712    \-      159,282 at 0   top_route.rst
-33   top, HB hold cells       clock tree   -503.6     -83,888    +6.8   \-        \-      8,180 hold     top_clock.rst
-34   top, 15% held back       global rte   \-         \-         \-     >0        \-      40 rounds      top_route.rst
-35   top, 10% held back       global rte   \-         \-         \-     27        \-      30 rounds      top_route.rst
-36   top, 5% held back        global rte   \-         \-         \-     0         \-      13 rounds      top_route.rst
-37   top, repair, then route  global rte   -331.8     -135,116   -48.8  0         \-      19 rounds      top_route.rst
-38   top, detailed route      detail rte   \-         \-         \-     \-        86,669  pass 0         top_route.rst
-===  =======================  ===========  =========  =========  =====  ========  ======  =============  ===========================
+===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================
+No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflow  DRC     Area (um2)     Record
+===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================
+1    tile, LVT and RVT         placement    -92.6      -282       \-     \-        \-      10,827 die     placement.rst
+2    tile, LVT                 placement    -41.6      -91.8      \-     \-        \-      10,827 die     placement.rst
+3    top, first area           synthesis    \-         \-         \-     \-        \-      60,907 cells   placement.rst
+4    top, area rework          placement    +9.3       0          \-     \-        \-      277,346 die    placement.rst
+5    bench, 12 tiles           RTL          \-         \-         \-     \-        \-      773 items/kc   placement.rst
+6    bench, 14 tiles (trial)   RTL          \-         \-         \-     \-        \-      790 items/kc   placement.rst
+7    triangle schedules        RTL          \-         \-         \-     \-        \-      65 cycles      tri_latency.rst
+8    bench, rate rework        RTL          \-         \-         \-     \-        \-      865 items/kc   rate.rst
+9    top, gating and rate      placement    +8.0       0          \-     \-        \-      277,346 die    placement.rst
+10   tile, FMA select moved    placement    +3.9       0          \-     \-        \-      10,827 die     tile_backend.rst
+11   tile, stock tree          clock tree   +1.3       0          +15    \-        \-      +7.3% hold     tile_backend.rst
+12   tile, cloned gates        clock tree   +2.6       0          +14    \-        \-      +2.7% hold     tile_backend.rst
+13   tile, packed pins         global rte   \-         \-         \-     271       \-      10,827 die     tile_backend.rst
+14   tile, spread pins         detail rte   +1.8 (SO)  0          +11    0         0       44,581 cells   tile_backend.rst
+15   top, stock tree           clock tree   -1,978     \-         -590   \-        \-      \-             top_clock.rst
+16   top, spine trunk          clock tree   -199       \-         -116   \-        \-      17,473 bufs    top_clock.rst
+17   top, column taps          clock tree   -1,050     \-         \-     \-        \-      \-             top_clock.rst
+18   top, all regs balanced    clock tree   -1,957     \-         -377   \-        \-      \-             top_clock.rst
+19   tile, ECO, locked cells   ECO          \-         \-         -9.0   \-        \-      2 bufs         tile_backend.rst
+20   tile, ECO via SPEF        ECO          +1.8 (SO)  0          +11    \-        0       0 bufs         tile_backend.rst
+21   top, regrouped gates      clock tree   -271.3     -358,610   +6.4   \-        \-      14,300 hold    top_clock.rst
+22   top, first global route   global rte   \-         \-         \-     761,503   \-      0 rounds       top_route.rst
+23   top, placed, as is        global rte   \-         \-         \-     655,463   \-      0 rounds       top_route.rst
+24   top, pins 4 tracks        global rte   \-         \-         \-     680,265   \-      0 rounds       top_route.rst
+25   top, spine repeaters      global rte   \-         \-         \-     389,504   \-      0 rounds       top_route.rst
+26   top, port regs early      clock tree   -232.4     \-         \-     \-        \-      15,436 hold    top_route.rst
+27   top, spine drops          global rte   \-         \-         \-     103,810   \-      0 rounds       top_route.rst
+28   top, spine+strip drops    global rte   \-         \-         \-     94,685    \-      0 rounds       top_route.rst
+29   bench, arrival regs       RTL          \-         \-         \-     \-        \-      876 items/kc   rtl_freeze.rst
+30   top, fence as region      placement    -314.0     -441,512   \-     \-        \-      ignored        top_route.rst
+31   top, fence as group       spine        +0.6       0          \-     \-        \-      152,177 cells  top_route.rst
+32   top, fenced, 15 rounds    global rte   \-         \-         \-     17,712    \-      159,282 at 0   top_route.rst
+33   top, HB hold cells        clock tree   -503.6     -83,888    +6.8   \-        \-      8,180 hold     top_clock.rst
+34   top, 15% held back        global rte   \-         \-         \-     >0        \-      40 rounds      top_route.rst
+35   top, 10% held back        global rte   \-         \-         \-     27        \-      30 rounds      top_route.rst
+36   top, 5% held back         global rte   \-         \-         \-     0         \-      13 rounds      top_route.rst
+37   top, repair, then route   global rte   -331.8     -135,116   -48.8  0         \-      19 rounds      top_route.rst
+38   top, detailed route       detail rte   \-         \-         \-     \-        86,669  pass 0         top_route.rst
+39   top, repair on the route  global rte   -125.8     -5,255     -22.5  0         \-      193 bufs       top_route.rst
+===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

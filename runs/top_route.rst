@@ -337,3 +337,30 @@ met, which was a mistake of order: the next routing run waits until setup
 on the global route's parasitics is nearly met. The first pass also shows
 that with 5% held back M2 is too full for the router to finish in a
 reasonable time.
+
+Repair on the global route
+--------------------------
+
+A probe (``build/exp/s6/grt_repair_probe.tcl``, log
+``build/exp/s6/grt_repair_probe.log``) read the stage's ``groute.odb``,
+routed it again (the same result: setup -331.8 ps, TNS -135,116 ps, hold
+-48.7 ps, no overflow), and repaired setup and then hold under an
+incremental global route, keeping every repeater and with no hold margin.
+It took 26 minutes: 193 buffers, 1,446 cells resized (1,011 of them to a
+faster threshold), 17 cloned; 166 hold endpoints found, not all repaired.
+
+============================  ========  ==========  ========  ========
+After                         Setup     TNS         Hold      Overflow
+============================  ========  ==========  ========  ========
+global route                  -331.8    -135,116    -48.7     0
+repair on it                  -125.8    -5,255      -22.5     0
+============================  ========  ==========  ========  ========
+
+The 30 worst endpoints left (``build/exp/s6/grt_repair_paths.txt``) are
+the SRAMs' address and write inputs from the dispatcher's calendar (about
+20 cells deep, -125.8 to -58 ps) and clock-gate enables (-71 to -59 ps).
+The worst path also passes two hold buffers (an HB4xp67 of 125 ps and a
+BUFx2 of 68 ps), which the hold repair of the earlier stages put on a
+branch that the setup path shares. The routing script now repairs on the
+global route in the same way (``flow/scripts/route_top.tcl``); it has not
+yet run as a stage.

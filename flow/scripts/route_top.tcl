@@ -1,9 +1,10 @@
-# Top routing: repair on estimated wires, global route, detailed route, fill
-# The tile's stage (route.tcl) repairs under an incremental global route. At the
-# top's size that reroutes the whole grid for every repeater that net repair adds:
-# after 15 minutes it had not finished one of its 95,617 nets. The top repairs
-# first, on the same wire estimates as its clock-tree stage, and then routes; the
-# ECO stage repairs what the routed layout still misses.
+# Top routing: repair on estimated wires, global route, repair on it, detailed route, fill
+# The tile's stage (route.tcl) runs net repair under an incremental global route. At
+# the top's size that reroutes the whole grid for every repeater it adds: after 15
+# minutes it had not finished one of its 95,617 nets. The top repairs nets, setup and
+# hold first, on the same wire estimates as its clock-tree stage, then routes and
+# repairs setup and hold again on the route; the ECO stage repairs what the routed
+# layout still misses.
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
 read_db $out/cts.odb
@@ -36,6 +37,19 @@ puts "estimated: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] 
 # global route
 set_global_routing_layer_adjustment M2-$top_signal_layer $route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+
+# repair on the global route
+# Long nets cost far more on the global route's parasitics than on the estimates
+# (setup -331.8 ps against -135.0 ps). Setup and hold repair, unlike net repair,
+# touch few enough nets to run under an incremental global route.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_tns -max
 report_wns -max

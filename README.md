@@ -43,7 +43,7 @@ parasitics (`runs/top_clock.rst`), and from its routing stage run by
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
-| Top setup and hold | no negative slack | -331.8 ps setup (TNS -135,116 ps), -48.8 ps hold, on global-route parasitics after repair on estimates | `runs/top_route.rst` | open |
+| Top setup and hold | no negative slack | -331.8 ps setup (TNS -135,116 ps), -48.8 ps hold, on global-route parasitics after repair on estimates; -125.8 ps (TNS -5,255 ps), -22.5 ps hold after a probe's repair on the global route | `runs/top_route.rst` | open |
 | Top routing | no overflow, no violation | global route: no overflow after 19 rounds (5% of each layer held back); detailed route: 86,669 violations after its first pass, stopped in its second | `runs/top_route.rst` | open |
 | Clock-path slew, tile | at most 60 ps | 52.0 ps at SS, 44.9 ps at TT | `make clock-slew` (tile), sign-off | met (tile) |
 | SLVT share, tile / top | at most 25% | 0.7% (routed) / 0.7% (placed) | `make check-cell-mix` | met (tile) |
@@ -99,7 +99,9 @@ The pending list is `signoff/pending`. In short:
   run from the dispatcher's calendar to the hit SRAM's write data, where
   long nets cost far more than the estimates said, and into the clock
   gates' enables, whose gate clock arrives about 230 ps before the
-  registers' leaves.
+  registers' leaves. A probe that repaired setup and hold on the global
+  route brought these to -125.8 ps (TNS -5,255 ps) and -22.5 ps; the
+  routing script now does the same, and has not yet run as a stage.
 - Flat timing, the summed IR drop, the power shares on final netlists and
   the top's own checks on its final layout have not run, since they need
   the top's final layout.
