@@ -50,4 +50,5 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 37   top, repair, then route   global rte   -331.8     -135,116   -48.8  0         \-      19 rounds      top_route.rst
 38   top, detailed route       detail rte   \-         \-         \-     \-        86,669  pass 0         top_route.rst
 39   top, repair on the route  global rte   -125.8     -5,255     -22.5  0         \-      193 bufs       top_route.rst
+40   top, M2 30% held back     global rte   \-         \-         \-     0         \-      27 rounds      top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

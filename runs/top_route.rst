@@ -364,3 +364,28 @@ BUFx2 of 68 ps), which the hold repair of the earlier stages put on a
 branch that the setup path shares. The routing script now repairs on the
 global route in the same way (``flow/scripts/route_top.tcl``); it has not
 yet run as a stage.
+
+More of M2 held back
+--------------------
+
+Of the first detailed pass's 86,669 violations, 36,183 (42%) lay on M2
+or its vias, where the global route, with 5% held back, had put 46% of the
+layer's tracks in use and 40% of all wire (the stage's log at commit
+``63bed1a``). A map of where they lie was not obtained: a probe meant to
+stop after the first pass (``build/exp/s6/drt_probe.tcl``, with
+``-droute_end_iter 1``) went on into a second and was stopped before it
+wrote its report. A probe (``build/exp/s6/grt_m2.tcl``, log
+``build/exp/s6/grt_m2_030.log``) routed the stage's ``groute.odb`` again
+with 30% of M2 held back and 5% of M3 to M7, congestion allowed, up to 30
+rounds, in 32 minutes:
+
+=========  ==========  ==========  ==========  ==========  ========
+Held back  M2 demand   M3 demand   M4 demand   M6 demand   Overflow
+=========  ==========  ==========  ==========  ==========  ========
+5% all     2,273,303   894,386     1,104,986   591,449     0
+M2 30%     1,804,771   939,428     1,521,984   644,526     0
+=========  ==========  ==========  ==========  ==========  ========
+
+It ended with no overflow after 27 rounds, with a fifth of the M2 wiring
+moved, mostly to M4. Whether that makes the detailed route converge has
+not been run; a first detailed pass on it is the next routing trial.
