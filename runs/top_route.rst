@@ -362,8 +362,12 @@ the SRAMs' address and write inputs from the dispatcher's calendar (about
 The worst path also passes two hold buffers (an HB4xp67 of 125 ps and a
 BUFx2 of 68 ps), which the hold repair of the earlier stages put on a
 branch that the setup path shares. The routing script now repairs on the
-global route in the same way (``flow/scripts/route_top.tcl``); it has not
-yet run as a stage.
+global route in the same way (``flow/scripts/route_top.tcl``). The stage
+at commit ``cbe93c4`` (``make top-gds``, log copied to
+``build/exp/s6/route_top_cbe93c4.log``, database ``build/rtu_top/groute.odb``)
+gave the same figures: setup -125.8 ps, TNS -5,255 ps, hold -22.5 ps, no
+overflow. It was stopped as its detailed route began, since that route
+could not end within the session.
 
 More of M2 held back
 --------------------

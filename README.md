@@ -15,8 +15,9 @@ The design is **not signed off**. The RTL is frozen (see below). The tile
 is built by `make` to GDS and its whole `signoff run` ends in
 **SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top's global
 route now ends with no overflow, but its setup on the global route's
-parasitics misses by 331.8 ps and its detailed route did not converge
-within a working session; it has no GDS or sign-off run yet.
+parasitics misses by 125.8 ps after the routing stage's repair, and its
+detailed route did not converge within a working session; it has no GDS
+or sign-off run yet.
 
 ## Targets
 
@@ -29,8 +30,8 @@ lock,design,bench,coverage,mutants` at commit `bc1c9dc`
 (`runs/rtl_freeze.rst`). Top figures are from its clock-tree stage run by
 `make top-cts` on the floorplan of commit `af19ea1`, on estimated
 parasitics (`runs/top_clock.rst`), and from its routing stage run by
-`make top-gds` at commit `63bed1a`, stopped in detailed routing
-(`runs/top_route.rst`). Runs are named in `runs/`.
+`make top-gds` at commits `63bed1a` (stopped in detailed routing) and
+`cbe93c4` (stopped as detailed routing began) (`runs/top_route.rst`). Runs are named in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -43,7 +44,7 @@ parasitics (`runs/top_clock.rst`), and from its routing stage run by
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
-| Top setup and hold | no negative slack | -331.8 ps setup (TNS -135,116 ps), -48.8 ps hold, on global-route parasitics after repair on estimates; -125.8 ps (TNS -5,255 ps), -22.5 ps hold after a probe's repair on the global route | `runs/top_route.rst` | open |
+| Top setup and hold | no negative slack | -331.8 ps setup (TNS -135,116 ps), -48.8 ps hold, on global-route parasitics after repair on estimates; -125.8 ps (TNS -5,255 ps), -22.5 ps hold after the routing stage's repair on the global route (commit `cbe93c4`) | `runs/top_route.rst` | open |
 | Top routing | no overflow, no violation | global route: no overflow after 19 rounds (5% of each layer held back); detailed route: 86,669 violations after its first pass, stopped in its second | `runs/top_route.rst` | open |
 | Clock-path slew, tile | at most 60 ps | 52.0 ps at SS, 44.9 ps at TT | `make clock-slew` (tile), sign-off | met (tile) |
 | SLVT share, tile / top | at most 25% | 0.7% (routed) / 0.7% (placed) | `make check-cell-mix` | met (tile) |
@@ -93,15 +94,18 @@ The pending list is `signoff/pending`. In short:
   route rerouted the whole grid for each repeater. The detailed router's
   first pass left 86,669 violations, mostly end-of-line keep-outs and
   shorts on M2 to M4, and its second pass took about 75 minutes for half
-  the die, so the stage was stopped (`runs/top_route.rst`).
+  the die, so the stage was stopped (`runs/top_route.rst`). With 30% of
+  M2 held back, a probe's global route moved a fifth of M2's wiring to M4
+  with no overflow; that is the next detailed-route trial.
 - On the global route's parasitics the top misses setup by 331.8 ps (TNS
   -135,116 ps over 2,154 endpoints) and hold by 48.8 ps. The worst paths
   run from the dispatcher's calendar to the hit SRAM's write data, where
   long nets cost far more than the estimates said, and into the clock
   gates' enables, whose gate clock arrives about 230 ps before the
-  registers' leaves. A probe that repaired setup and hold on the global
-  route brought these to -125.8 ps (TNS -5,255 ps) and -22.5 ps; the
-  routing script now does the same, and has not yet run as a stage.
+  registers' leaves. The routing script now also repairs setup and hold
+  on the global route, which brought these to -125.8 ps (TNS -5,255 ps)
+  and -22.5 ps with no overflow (commit `cbe93c4`, stopped as its detailed
+  route began).
 - Flat timing, the summed IR drop, the power shares on final netlists and
   the top's own checks on its final layout have not run, since they need
   the top's final layout.
