@@ -102,15 +102,27 @@ $(B)/%/cts.odb: $(B)/%/cts.stamp
 	$(call run_openroad,cts)
 
 # routing
-# The top repairs before its global route rather than under it (route_top.tcl).
-ROUTE_SCRIPT_rtu_tile := route
-ROUTE_SCRIPT_rtu_top := route_top
 $(B)/%/route.stamp: $(B)/%/cts.odb FORCE
-	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/$(ROUTE_SCRIPT_$*).tcl \
+	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/route.tcl \
 	  flow/constraints/$*_func.sdc)
 
 $(B)/%/route.odb: $(B)/%/route.stamp
-	$(call run_openroad,$(ROUTE_SCRIPT_$*))
+	$(call run_openroad,route)
+
+# The top repairs before its global route rather than under it, and routes in two
+# stages, so that a change to its detailed route keeps the global route.
+$(TOP)/groute.stamp: $(B)/%/groute.stamp: $(B)/%/cts.odb FORCE
+	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/groute_top.tcl \
+	  flow/constraints/$*_func.sdc)
+
+$(TOP)/groute.odb: $(B)/%/groute.odb: $(B)/%/groute.stamp
+	$(call run_openroad,groute_top)
+
+$(TOP)/route.stamp: $(B)/%/route.stamp: $(B)/%/groute.odb FORCE
+	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/route_top.tcl)
+
+$(TOP)/route.odb: $(B)/%/route.odb: $(B)/%/route.stamp
+	$(call run_openroad,route_top)
 
 # ECO on the routed layout
 $(B)/%/eco.stamp: $(B)/%/route.odb FORCE
@@ -185,7 +197,7 @@ tile-gds: $(TILE)/final.gds
 tile-views: $(TILE_VIEWS)
 tile-check: $(TILE)/check_floorplan.txt
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-spine top-scan top-cts top-route top-final top-gds top-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-spine top-scan top-cts top-groute top-route top-final top-gds top-check
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
@@ -193,6 +205,7 @@ top-place: $(TOP)/place.odb
 top-spine: $(TOP)/spine.odb
 top-scan: $(TOP)/scan.odb
 top-cts: $(TOP)/cts.odb
+top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds

@@ -1,72 +1,13 @@
-# Top routing: repair on estimated wires, global route, repair on it, detailed route, fill
-# The tile's stage (route.tcl) runs net repair under an incremental global route. At
-# the top's size that reroutes the whole grid for every repeater it adds: after 15
-# minutes it had not finished one of its 95,617 nets. The top repairs nets, setup and
-# hold first, on the same wire estimates as its clock-tree stage, then routes and
-# repairs setup and hold again on the route; the ECO stage repairs what the routed
-# layout still misses.
+# Top detailed route and fill, from the global-route stage's database
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
-read_db $out/cts.odb
-apply_dont_use
-set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_parasitic_estimates
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
-set block [ord::get_db_block]
-
-# repair on estimates
-estimate_parasitics -placement
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/route_repair_before.txt
-repair_design -slew_margin 10 -cap_margin 10
-estimate_parasitics -placement
-# The clock-tree stage's database held 28 nets over the kit's 320 ps slew limit, 25
-# of them from the collectors' last OR to an arrival register 580 um away. Setup
-# repair keeps every repeater, so it cannot undo net repair.
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-detailed_placement
-estimate_parasitics -placement
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/route_repair_after.txt
-puts "estimated: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
-  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
-
-# global route
-set_global_routing_layer_adjustment M2-$top_signal_layer $route_adjustment
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
-estimate_parasitics -global_routing
-puts "global route: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
-  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
-
-# repair on the global route
-# Long nets cost far more on the global route's parasitics than on the estimates
-# (setup -331.8 ps against -135.0 ps). Setup and hold repair, unlike net repair,
-# touch few enough nets to run under an incremental global route.
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 0 -max_buffer_percent 5
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -verbose
-estimate_parasitics -global_routing
-report_tns -max
-report_wns -max
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > $out/groute_setup_paths.txt
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/groute_checks.txt
-write_db $out/groute.odb
-
-# antennas
-# The kit's technology LEF has no antenna rules, so this reports nothing to repair.
-check_antennas
+read_db $out/groute.odb
 
 # detailed route
+# A violation report is written after every pass, so a run stopped early still
+# shows where the router struggles.
 set_thread_count $route_threads
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 write_db $out/droute.odb
 
 # fill

@@ -1,0 +1,69 @@
+# Top global route: repair on estimated wires, global route, repair on it
+# The tile's stage (route.tcl) runs net repair under an incremental global route. At
+# the top's size that reroutes the whole grid for every repeater it adds: after 15
+# minutes it had not finished one of its 95,617 nets. The top repairs nets, setup and
+# hold first, on the same wire estimates as its clock-tree stage, then routes and
+# repairs setup and hold again on the route; the ECO stage repairs what the routed
+# layout still misses. The detailed route is a stage of its own (route_top.tcl).
+source $::env(FLOW_DIR)/scripts/setup.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
+read_db $out/cts.odb
+apply_dont_use
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_parasitic_estimates
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set block [ord::get_db_block]
+
+# repair on estimates
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/route_repair_before.txt
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+# The clock-tree stage's database held 28 nets over the kit's 320 ps slew limit, 25
+# of them from the collectors' last OR to an arrival register 580 um away. Setup
+# repair keeps every repeater, so it cannot undo net repair.
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/route_repair_after.txt
+puts "estimated: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+
+# global route
+set_global_routing_layer_adjustment M2-$top_signal_layer $route_adjustment
+# Hold back more of M2 than of the other layers. With 5% everywhere the global route
+# used 46% of M2's tracks, and M2 and its vias took 42% of the first detailed pass's
+# violations, mostly end-of-line keep-outs and shorts beside the cells' pins.
+set_global_routing_layer_adjustment M2 0.30
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+
+# repair on the global route
+# Long nets cost far more on the global route's parasitics than on the estimates
+# (setup -331.8 ps against -135.0 ps). Setup and hold repair, unlike net repair,
+# touch few enough nets to run under an incremental global route.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+report_tns -max
+report_wns -max
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $out/groute_setup_paths.txt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/groute_checks.txt
+write_db $out/groute.odb
+
+# antennas
+# The kit's technology LEF has no antenna rules, so this reports nothing to repair.
+check_antennas
