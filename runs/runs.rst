@@ -51,4 +51,5 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 38   top, detailed route       detail rte   \-         \-         \-     \-        86,669  pass 0         top_route.rst
 39   top, repair on the route  global rte   -125.8     -5,255     -22.5  0         \-      193 bufs       top_route.rst
 40   top, M2 30% held back     global rte   \-         \-         \-     0         \-      27 rounds      top_route.rst
+41   top, crowded bins padded  global rte   \-         \-         \-     >0        \-      101 rounds     top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

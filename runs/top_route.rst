@@ -393,3 +393,46 @@ M2 30%     1,804,771   939,428     1,521,984   644,526     0
 It ended with no overflow after 27 rounds, with a fifth of the M2 wiring
 moved, mostly to M4. Whether that makes the detailed route converge has
 not been run; a first detailed pass on it is the next routing trial.
+
+Two routing stages
+------------------
+
+The top's routing now runs as two ``make`` stages: the global-route stage
+(``flow/scripts/groute_top.tcl``, database ``groute.odb``) repairs on the
+estimates, routes globally and repairs on the route, and the detailed-route
+stage (``flow/scripts/route_top.tcl``) routes, fills and writes
+``route.odb``. A change to the detailed route therefore no longer repeats
+the hour before it. The global route holds back 30% of M2 and 5% of M3 to
+M7, the setting of the probe above, and the detailed router writes its
+violation report after every pass (``-drc_report_iter_step 1``).
+
+Crowded bins
+------------
+
+Summed over 25 x 25 um bins, the standard cells of the repaired global-route
+database of commit ``cbe93c4`` (``build/exp/s7/density.tcl``, log
+``build/exp/s7/density.log``) fill 85 to 100% of the row area at the
+spine's west end, beside the west ports and the SRAMs' pin edges (x 0 to
+175 um, y 100 to 200 um), against a placement density of 65%:
+
+=================  ============  ============
+Bin (x, y in um)   Cell area     Of row area
+=================  ============  ============
+75, 150            77.0 um2      100.0%
+100, 100           176.0 um2     98.4%
+0, 175             247.1 um2     91.4%
+0, 100             288.6 um2     88.1%
+0, 125             192.3 um2     87.6%
+50, 150            300.5 um2     83.4%
+=================  ============  ============
+
+A trial of the global-route stage padded every cell in a bin over 65%
+full by one site on each side after the repair on the estimates, and let
+the legaliser spread them (24,498 cells, a mean move of 0.5 um and at most
+43.0 um; the legaliser's default reach of 500 sites left 13 cells by the
+west ports unplaced). Setup on the estimates fell from -135.0 to -207.4
+ps. The global route then still had overflow after 50 rounds, took the
+non-default rule off two gated clock nets and started again, and was
+stopped after 101 rounds in all (log
+``build/exp/s7/groute_top_spread_stopped.log``). The stage went back to
+the unpadded placement.
