@@ -52,4 +52,6 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 39   top, repair on the route  global rte   -125.8     -5,255     -22.5  0         \-      193 bufs       top_route.rst
 40   top, M2 30% held back     global rte   \-         \-         \-     0         \-      27 rounds      top_route.rst
 41   top, crowded bins padded  global rte   \-         \-         \-     >0        \-      101 rounds     top_route.rst
+42   top, M2 30%, two stages   global rte   -131.4     -10,137    -29.5  0         \-      22 rounds      top_route.rst
+43   top, M2 30%, two stages   detail rte   \-         \-         \-     \-        71,420  pass 0         top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

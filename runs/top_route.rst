@@ -436,3 +436,42 @@ non-default rule off two gated clock nets and started again, and was
 stopped after 101 rounds in all (log
 ``build/exp/s7/groute_top_spread_stopped.log``). The stage went back to
 the unpadded placement.
+
+Global and detailed route with 30% of M2 held back
+--------------------------------------------------
+
+``make top-route`` at commit ``ccd2945`` (logs
+``build/rtu_top/groute_top.log`` and ``build/rtu_top/route_top.log``):
+
+- Repair on estimates: the same as before (81 buffers in 40 nets for slew,
+  17 buffers and 572 cells resized for setup, 636 hold buffers).
+- Global route: no overflow after 22 rounds (24 minutes). M2 is 50.0% used,
+  M3 15.2%, M4 33.2%, M5 11.3%, M6 18.9%, M7 3.6%.
+- On the global route's parasitics: setup -249.2 ps and hold -78.1 ps;
+  after the repair on the route (203 buffers, 1,512 cells resized, 7 hold
+  buffers) setup -131.4 ps, TNS -10,137 ps, hold -29.5 ps. The stage took
+  4,152 s.
+- The worst endpoints (``build/rtu_top/groute_setup_paths.txt``) are the
+  fill buffers' data registers behind the L0 fill ports (-131.4 ps at
+  ``fill_south.data_q[448]``, whose input passes two HB4xp67 hold cells of
+  178 and 151 ps) and the enables of the slot-state and stack-unit clock
+  gates (-130.2 ps down to -94 ps), whose gate clock arrives about 230 ps
+  before the registers' leaves.
+- Detailed route on 12 threads: 71,420 violations after the first pass (43
+  minutes, 35.5 GB at the peak), against 86,669 with 5% of M2 held back.
+  M2 and V2 hold 25,669 of them (12,039 end-of-line keep-outs, 5,583
+  shorts), M3 and V3 24,240, M4 and V4 15,782. The second pass stood at
+  54,215 when 40% of the die was done, after 26 minutes.
+
+=================  ==========  ==========  ==========  ==========
+First pass         All         M2, V2      M3, V3      M4, V4
+=================  ==========  ==========  ==========  ==========
+5% of M2 back      86,669      36,183      27,787      17,174
+30% of M2 back     71,420      25,669      24,240      15,782
+=================  ==========  ==========  ==========  ==========
+
+Holding back more of M2 took a sixth of the violations away, but the
+count falls far more slowly from pass to pass than on the tile, whose
+17,348 fell to 2,518 in its second pass. The router's trouble is local,
+since the layers' mean use at the top is no higher than on the tile
+(M2 46.5%, M3 41.8% there).

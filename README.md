@@ -14,10 +14,10 @@ OpenROAD flow.
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built by `make` to GDS and its whole `signoff run` ends in
 **SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top's global
-route now ends with no overflow, but its setup on the global route's
-parasitics misses by 125.8 ps after the routing stage's repair, and its
-detailed route did not converge within a working session; it has no GDS
-or sign-off run yet.
+route ends with no overflow, but its setup on the global route's
+parasitics misses by 131.4 ps after the stage's repairs, and its detailed
+route left 71,420 violations after its first pass and did not converge
+within a working session; it has no GDS or sign-off run yet.
 
 ## Targets
 
@@ -31,7 +31,10 @@ lock,design,bench,coverage,mutants` at commit `bc1c9dc`
 `make top-cts` on the floorplan of commit `af19ea1`, on estimated
 parasitics (`runs/top_clock.rst`), and from its routing stage run by
 `make top-gds` at commits `63bed1a` (stopped in detailed routing) and
-`cbe93c4` (stopped as detailed routing began) (`runs/top_route.rst`). Runs are named in `runs/`.
+`cbe93c4` (stopped as detailed routing began), and from its global-route
+and detailed-route stages run by `make top-route` at commit `ccd2945`
+(stopped in the detailed route's second pass) (`runs/top_route.rst`).
+Runs are named in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -44,8 +47,8 @@ parasitics (`runs/top_clock.rst`), and from its routing stage run by
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
-| Top setup and hold | no negative slack | -331.8 ps setup (TNS -135,116 ps), -48.8 ps hold, on global-route parasitics after repair on estimates; -125.8 ps (TNS -5,255 ps), -22.5 ps hold after the routing stage's repair on the global route (commit `cbe93c4`) | `runs/top_route.rst` | open |
-| Top routing | no overflow, no violation | global route: no overflow after 19 rounds (5% of each layer held back); detailed route: 86,669 violations after its first pass, stopped in its second | `runs/top_route.rst` | open |
+| Top setup and hold | no negative slack | -131.4 ps setup (TNS -10,137 ps), -29.5 ps hold, on global-route parasitics after the global-route stage's repairs (commit `ccd2945`) | `runs/top_route.rst` | open |
+| Top routing | no overflow, no violation | global route: no overflow after 22 rounds (30% of M2, 5% of M3 to M7 held back); detailed route: 71,420 violations after its first pass, stopped in its second (commit `ccd2945`) | `runs/top_route.rst` | open |
 | Clock-path slew, tile | at most 60 ps | 52.0 ps at SS, 44.9 ps at TT | `make clock-slew` (tile), sign-off | met (tile) |
 | SLVT share, tile / top | at most 25% | 0.7% (routed) / 0.7% (placed) | `make check-cell-mix` | met (tile) |
 | Gated flops, tile / top | at least 90% | 99.0% (routed) / 97.9% (placed) | `make check-cell-mix` | met (tile) |
@@ -86,26 +89,24 @@ were byte-identical before and after.
 
 The pending list is `signoff/pending`. In short:
 
-- The top has no detailed route, GDS or sign-off run. Its global route
-  has no overflow since the routing stage holds back 5% of each layer
-  rather than 25% (13 rounds on the clock-tree database, 19 after
-  repair), and the top has a routing script of its own that repairs on
-  wire estimates before routing, since repair under an incremental global
-  route rerouted the whole grid for each repeater. The detailed router's
-  first pass left 86,669 violations, mostly end-of-line keep-outs and
-  shorts on M2 to M4, and its second pass took about 75 minutes for half
-  the die, so the stage was stopped (`runs/top_route.rst`). With 30% of
-  M2 held back, a probe's global route moved a fifth of M2's wiring to M4
-  with no overflow; that is the next detailed-route trial.
-- On the global route's parasitics the top misses setup by 331.8 ps (TNS
-  -135,116 ps over 2,154 endpoints) and hold by 48.8 ps. The worst paths
-  run from the dispatcher's calendar to the hit SRAM's write data, where
-  long nets cost far more than the estimates said, and into the clock
-  gates' enables, whose gate clock arrives about 230 ps before the
-  registers' leaves. The routing script now also repairs setup and hold
-  on the global route, which brought these to -125.8 ps (TNS -5,255 ps)
-  and -22.5 ps with no overflow (commit `cbe93c4`, stopped as its detailed
-  route began).
+- The top has no detailed route, GDS or sign-off run. Its routing runs in
+  two stages. The global-route stage repairs on wire estimates, routes
+  with 30% of M2 and 5% of M3 to M7 held back (no overflow after 22
+  rounds), and repairs setup and hold on the route. The detailed router's
+  first pass then left 71,420 violations (86,669 with 5% of M2 held back),
+  mostly end-of-line keep-outs and shorts on M2 to M4, and they fell far
+  more slowly from pass to pass than on the tile, so the stage was stopped
+  (`runs/top_route.rst`). Cells fill 85 to 100% of the rows in 25 um bins
+  at the spine's west end, beside the west ports and the SRAMs' pin
+  edges. Padding and spreading them cost 72 ps of estimated setup, and the
+  global route then overflowed on gated clock nets after 101 rounds, so
+  the stage keeps the unpadded placement.
+- On the global route's parasitics the top misses setup by 131.4 ps (TNS
+  -10,137 ps) and hold by 29.5 ps after the stage's repairs. The worst
+  endpoints are the fill buffers' data registers behind the L0 fill
+  ports, whose inputs pass two hold cells of about 150 ps each, and the
+  clock gates' enables, whose gate clock arrives about 230 ps before the
+  registers' leaves.
 - Flat timing, the summed IR drop, the power shares on final netlists and
   the top's own checks on its final layout have not run, since they need
   the top's final layout.
@@ -161,6 +162,7 @@ Other targets:
 | `make tile-views` | The routed tile's abstract LEF and Liberty at SS, TT and FF, one corner a session |
 | `make tile-place`, `make top-place` | A level through placement only |
 | `make top-spine` | The top through its bus drops after placement |
+| `make top-groute`, `make top-route` | The top through its global route and repairs, and through its detailed route and fill |
 | `make cases` | Regenerate `tests/cases/` from the model |
 | `make pictures` | The layout pictures in `runs/` |
 | `make check-cell-mix` | SLVT share and gated flops of both routed levels |
