@@ -54,4 +54,5 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 41   top, crowded bins padded  global rte   \-         \-         \-     >0        \-      101 rounds     top_route.rst
 42   top, M2 30%, two stages   global rte   -131.4     -10,137    -29.5  0         \-      22 rounds      top_route.rst
 43   top, M2 30%, two stages   detail rte   \-         \-         \-     \-        71,420  pass 0         top_route.rst
+44   top, M2 30%, two stages   detail rte   \-         \-         \-     \-        36,858  pass 1         top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

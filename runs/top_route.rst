@@ -460,8 +460,8 @@ Global and detailed route with 30% of M2 held back
 - Detailed route on 12 threads: 71,420 violations after the first pass (43
   minutes, 35.5 GB at the peak), against 86,669 with 5% of M2 held back.
   M2 and V2 hold 25,669 of them (12,039 end-of-line keep-outs, 5,583
-  shorts), M3 and V3 24,240, M4 and V4 15,782. The second pass stood at
-  54,215 when 40% of the die was done, after 26 minutes.
+  shorts), M3 and V3 24,240, M4 and V4 15,782. The second pass left 36,858
+  after 60 minutes.
 
 =================  ==========  ==========  ==========  ==========
 First pass         All         M2, V2      M3, V3      M4, V4
@@ -475,3 +475,27 @@ count falls far more slowly from pass to pass than on the tile, whose
 17,348 fell to 2,518 in its second pass. The router's trouble is local,
 since the layers' mean use at the top is no higher than on the tile
 (M2 46.5%, M3 41.8% there).
+
+The report after the second pass (``build/rtu_top/route_drc.rpt-1.rpt``,
+copied to ``build/exp/s7/route_drc_pass1.rpt``), binned by 50 x 25 um
+with ``build/exp/s6/drc_bins.py``, puts 29,734 of its 30,777 entries (97%)
+west of x = 200 um, and 23,459 (76%) at x 0 to 200 um, y 75 to 225 um.
+The three worst bins hold the 25 um bins that the density probe found 88
+to 98% full:
+
+=================  ==========
+Bin (x, y in um)   Entries
+=================  ==========
+0, 100             5,563
+100, 100           4,236
+0, 175             3,656
+100, 125           1,730
+0, 200             1,550
+=================  ==========
+
+The spine and the tiles' edges hold 3% of the entries. What keeps the
+router from converging is the crowd of cells at the west end: the west
+ports' input buffers with their hold cells (two HB4xp67 on the worst
+path's L0 fill input) and the SRAMs' pin edges. The next routing trial has
+to thin that crowd where it is made, in placement and hold repair, since
+spreading it after the clock tree made the global route overflow.

@@ -16,8 +16,9 @@ is built by `make` to GDS and its whole `signoff run` ends in
 **SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top's global
 route ends with no overflow, but its setup on the global route's
 parasitics misses by 131.4 ps after the stage's repairs, and its detailed
-route left 71,420 violations after its first pass and did not converge
-within a working session; it has no GDS or sign-off run yet.
+route left 71,420 violations after its first pass and 36,858 after its
+second, nearly all in the crowded west end, and did not converge within a
+working session; it has no GDS or sign-off run yet.
 
 ## Targets
 
@@ -96,9 +97,9 @@ The pending list is `signoff/pending`. In short:
   first pass then left 71,420 violations (86,669 with 5% of M2 held back),
   mostly end-of-line keep-outs and shorts on M2 to M4, and they fell far
   more slowly from pass to pass than on the tile, so the stage was stopped
-  (`runs/top_route.rst`). Cells fill 85 to 100% of the rows in 25 um bins
-  at the spine's west end, beside the west ports and the SRAMs' pin
-  edges. Padding and spreading them cost 72 ps of estimated setup, and the
+  (`runs/top_route.rst`). After the second pass 36,858 were left, 97% of
+  them west of x = 200 um, where cells fill 85 to 100% of the rows in
+  25 um bins beside the west ports and the SRAMs' pin edges. Padding and spreading them cost 72 ps of estimated setup, and the
   global route then overflowed on gated clock nets after 101 rounds, so
   the stage keeps the unpadded placement.
 - On the global route's parasitics the top misses setup by 131.4 ps (TNS
