@@ -499,3 +499,30 @@ ports' input buffers with their hold cells (two HB4xp67 on the worst
 path's L0 fill input) and the SRAMs' pin edges. The next routing trial has
 to thin that crowd where it is made, in placement and hold repair, since
 spreading it after the clock tree made the global route overflow.
+
+What fills the west end
+-----------------------
+
+Two probes of the global-route stage's database (``build/exp/s7/crowd.tcl``
+and ``build/exp/s7/crowd_regs.tcl``) list what stands at x 0 to 200 um, y
+75 to 225 um, the region of 76% of the violations. Of its 6,988 um2 of
+cells, registers take 41%, hold cells (HB4xp67) 10%, and clock buffers
+about 11%. The registers by unit:
+
+======================  ==========  ===========
+Unit                    Inside      Elsewhere
+======================  ==========  ===========
+``fill_north``          1,808       1
+``fill_south``          1,808       1
+``g_half``              1,560       78
+``g_row``               1,042       1,346
+``dispatcher``          951         308
+``intake``              273         0
+``done_vector``         256         0
+======================  ==========  ===========
+
+The two L0 fill buffers alone put 3,616 registers there, every one of
+theirs, beside the fill ports and the SRAMs' pin edges. The region also
+holds 6,968 of the top's 8,852 hold cells; 1,819 of them lie between the
+1,024 fill data ports and their registers (``build/exp/s7/fill_holds.tcl``),
+and where the rest come from was not traced.
