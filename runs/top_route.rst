@@ -524,5 +524,20 @@ Unit                    Inside      Elsewhere
 The two L0 fill buffers alone put 3,616 registers there, every one of
 theirs, beside the fill ports and the SRAMs' pin edges. The region also
 holds 6,968 of the top's 8,852 hold cells; 1,819 of them lie between the
-1,024 fill data ports and their registers (``build/exp/s7/fill_holds.tcl``),
-and where the rest come from was not traced.
+1,024 fill data ports and their registers (``build/exp/s7/fill_holds.tcl``).
+Followed through buffers to the pin that each one serves
+(``build/exp/s7/hold_sinks.tcl``), the region's hold cells lead to:
+
+=====================================  ==========
+Sink                                   Hold cells
+=====================================  ==========
+fill buffers' data inputs (D)          2,373
+scan inputs (SI) of registers          1,953
+dispatcher's data inputs (D)           476
+SRAM inputs                            528
+tile inputs                            87
+=====================================  ==========
+
+A chain of two hold cells counts twice. The scan inputs' share comes from
+the hold repair of the shift paths, which runs with ``scan_en`` free so
+that shift gets repaired.
