@@ -125,6 +125,14 @@ $(TOP)/route.odb: $(B)/%/route.odb: $(B)/%/route.stamp
 	$(call run_openroad,route_top)
 
 # ECO on the routed layout
+# The top runs the shared stage only on a clean detailed route (eco_top.tcl).
+$(TOP)/eco.stamp: $(B)/%/eco.stamp: $(B)/%/route.odb FORCE
+	@$(call update_stamp,$< $(B)/$*/route_drc.rpt flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) \
+	  flow/scripts/eco.tcl flow/scripts/eco_top.tcl flow/constraints/$*_func.sdc)
+
+$(TOP)/eco.odb: $(B)/%/eco.odb: $(B)/%/eco.stamp
+	$(call run_openroad,eco_top)
+
 $(B)/%/eco.stamp: $(B)/%/route.odb FORCE
 	@$(call update_stamp,$< flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) flow/scripts/eco.tcl flow/constraints/$*_func.sdc)
 
