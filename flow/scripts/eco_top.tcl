@@ -30,24 +30,44 @@ if {$violations == 0} {
   read_db $out/route.odb
 }
 
-# net names
+# names
 # The clock trunk named each repeater's output net after the repeater. Verilog gives
-# nets and instances one namespace, so the written netlist failed to parse.
+# nets and instances one namespace, so the written netlist failed to parse. The scan
+# stage named its port buffers and their nets after the port, with a bare bus index
+# inside the name (scan_in[13]_buffer), which the sign-off command's parasitics no
+# longer matched to the netlist. Both kinds are renamed here.
+proc unique_name {block kind name} {
+  set find [expr {$kind eq "net" ? "findNet" : "findInst"}]
+  set candidate $name
+  for {set index 1} {[$block $find $candidate] ne "NULL"} {incr index} {
+    set candidate $name$index
+  }
+  return $candidate
+}
+
 set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*[^\\])\[(\d+)\](.+)$} [$inst getName] -> head index tail]} {
+    $inst rename [unique_name $block inst ${head}_${index}$tail]
+    incr renamed
+  }
+}
 set instances {}
 foreach inst [$block getInsts] {
   dict set instances [$inst getName] 1
 }
-set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $instances $name]} continue
-  set new ${name}_net
-  for {set index 1} {[$block findNet $new] ne "NULL"} {incr index} {
-    set new ${name}_net$index
+  if {[regexp {^(.*[^\\])\[(\d+)\](.+)$} $name -> head index tail]} {
+    set name ${head}_${index}$tail
+  } elseif {![dict exists $instances $name]} {
+    continue
+  } else {
+    set name ${name}_net
   }
-  $net rename $new
+  $net rename [unique_name $block net $name]
   incr renamed
 }
-puts "ECO: $renamed nets renamed apart from instances"
+puts "ECO: $renamed nets and instances renamed"
 write_db $out/eco.odb
