@@ -55,4 +55,10 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 42   top, M2 30%, two stages   global rte   -131.4     -10,137    -29.5  0         \-      22 rounds      top_route.rst
 43   top, M2 30%, two stages   detail rte   \-         \-         \-     \-        71,420  pass 0         top_route.rst
 44   top, M2 30%, two stages   detail rte   \-         \-         \-     \-        36,858  pass 1         top_route.rst
+45   top, three detail passes  detail rte   \-         \-         \-     \-        34,841  pass 2         top_route.rst
+46   top, first final          final        -199.9     -81,582    -26.7  \-        29,315  extracted      top_route.rst
+47   top, first sign-off run   sign-off     -228 (SO)  -88,440    -26.7  \-        fail    18 passed      top_route.rst
+48   top, wide west region     clock tree   -505.5     -180,725   +4.5   \-        \-      7,321 hold     top_route.rst
+49   top, wide west region     global rte   -88.5      -5,612     -12.1  0         \-      7 rounds       top_route.rst
+50   top, wide west region     detail rte   \-         \-         \-     \-        28,187  pass 0 at 70%  top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

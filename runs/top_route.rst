@@ -461,7 +461,7 @@ Global and detailed route with 30% of M2 held back
   minutes, 35.5 GB at the peak), against 86,669 with 5% of M2 held back.
   M2 and V2 hold 25,669 of them (12,039 end-of-line keep-outs, 5,583
   shorts), M3 and V3 24,240, M4 and V4 15,782. The second pass left 36,858
-  after 60 minutes.
+  after 73 minutes.
 
 =================  ==========  ==========  ==========  ==========
 First pass         All         M2, V2      M3, V3      M4, V4
@@ -541,3 +541,123 @@ tile inputs                            87
 A chain of two hold cells counts twice. The scan inputs' share comes from
 the hold repair of the shift paths, which runs with ``scan_en`` free so
 that shift gets repaired.
+
+A first pass to GDS
+-------------------
+
+The routing stage (``flow/scripts/route_top.tcl``) now stops the detailed
+router after its third pass (``-droute_end_iter 2``; the commit's comment
+says two, but the option counts iterations 0 to 2), and the top's ECO stage
+(``flow/scripts/eco_top.tcl``) runs the shared ECO only on a layout that the
+router left clean. ``make top-route`` and ``make top-gds`` at commit
+``117735a`` took the layout of commit ``ccd2945`` to GDS:
+
+- Detailed route: 71,420, 36,858 and 34,841 violations after the three
+  passes (9,063 s in all, 36 GB at the peak). The final report lists 29,315
+  entries. The ECO stage passed the routed database on unchanged.
+- The first netlist that the sign-off command wrote from it failed to parse
+  for equivalence, since the clock trunk named each repeater's output net
+  after the repeater (``clk_tap_0``), and Verilog gives nets and instances
+  one namespace. The ECO stage now renames such nets (commit ``8ca5cca``,
+  19 nets). The final stage's own timing of the same layout read setup
+  -361.1 ps and hold -142.1 ps before the rename and -199.9 ps (TNS -81,582
+  ps) and -26.7 ps after it; we take the clash to have sent the taps'
+  parasitics to the wrong object, which was not looked into further.
+
+``signoff run signoff/rtu_top.toml -j 8`` on that layout at commit
+``8ca5cca`` (4,127 s, log ``build/logs/signoff_top_s8.log``, report
+copied to ``build/exp/s8/signoff_top_report.json``) ended in **SIGNOFF
+FAIL** with 18 checks passed: lock, design, size, bench, equiv, crossings,
+placement, coverage, grid, gatesim, rtl, corners, macros, exceptions,
+constrained, sdc, levels and goals. The rest:
+
+===========  ======  ==========================================================
+Check        State   Finding
+===========  ======  ==========================================================
+slack        open    setup -228.2 ps at SS (``fill0_data[148]`` into
+                     ``fill_north.data_q[148]``), 2,039 of 31,658 endpoints,
+                     TNS -88.4 ns; hold -26.7 ps at FF (a collector register
+                     into a clock gate's enable), 112 endpoints; one output
+                     (``hit_valid``) 7.0 ps short of its budget
+routing      open    38 of 42 rule items fail, mostly cut spacing on V3 and
+                     V4 (1,066 and 1,111) and cut shorts on V2 (208)
+drc          fail    16 of 19 items fail, M4 horizontal spacing (1,728) and
+                     M5 vertical spacing (754) the largest
+lvs          fail    1,384 shorts from the router's unrepaired shorts,
+                     ``VDD`` to ``VSS`` among them
+electrical   fail    2,983 pins over the 320 ps slew limit at SS (worst
+                     1.379 ns), one pin 0.8 fF over its capacitance limit
+clocks       fail    clock-path slew up to 261.4 ps at TT (73 of 10,636 pins,
+                     worst ``fetch_north.push``), port-register
+                     skew up to 118.3 ps at SS (217 of 1,677 over 62.5 ps)
+parasitics   fail    8 nets without parasitics, four of them the scan port
+                     nets named with a bare bus index
+power, ir    error   the parasitics did not match the netlist on the scan
+                     port buffers' names, so neither ran
+structure    fail    114 constant outputs and 137 unread inputs not yet listed
+                     under ``[[allow]]``
+mutants      open    25 of 30, as before
+record       error   ``runs/signoff.csv`` has no row for the top
+===========  ======  ==========================================================
+
+The scan port buffers and their nets are now renamed in the ECO stage as
+well (commit ``48475c8``). In the one slow leaf that we traced (a stack
+SRAM's, in the trial below), the leaf balance's last BUFx4 delay buffer
+drives 21 registers and the SRAM's clock pin, 250 ps at SS, where the tree
+had put a BUFx8; the 73 pins were not each traced. The slew misses on data
+pins are on nets whose repair ran only on wire estimates, before the global
+route.
+
+A wider west region
+-------------------
+
+The crowd at the west end comes from the floorplan. The first ray SRAM
+stood 13 um from the west edge, where the fill, ray and fetch ports come
+in, and the SRAMs that face each other's pin edges had 12.1 um between
+them. A corrected density probe (``build/exp/s8/density2.tcl``, which
+takes the row area by overlap; the probe of the crowded-bins section
+undercounted rows that start inside a bin, so its bins beside the SRAMs
+read too full) found bins up to 91.2% full after the clock tree, all of
+the five over 80% at x 0 to 75 um.
+
+The trial (branch ``floorplan``, commits ``3b88789`` and ``d7d78e0``, built
+in its own folder) widens the west region from 142.56 to 194.4 um, which
+gives the ports about 40 um, doubles the SRAM channels to 24.2 um, and
+lowers the placement density from 0.65 to 0.55, since hold buffers, the
+clock tree and repair add about a quarter to the west region's placed
+area. The die grows from 930.1 to 981.9 um. The leaf balance also moves a
+delay that every leaf below a clock gate shares ahead of the gate, so
+that the gate's own clock is not left early (817 gates in the first round,
+486 in the second). Against the same stages of commit ``ccd2945``:
+
+===============================  ============  ============
+Stage                            142.56 um     194.4 um
+===============================  ============  ============
+placement, worst setup           +1.7 ps       +3.5 ps
+after the tree, fullest bin      91.2%         72.5%
+after the tree, bins over 80%    5             0
+after the tree, setup            -489.8 ps     -505.5 ps
+after the tree, TNS              -77.8 ns      -180.7 ns
+after the tree, hold buffers     8,107         7,321
+repair on estimates, setup       -135.0 ps     -86.3 ps
+global route, rounds             22            7
+after the stage, setup           -131.4 ps     -88.5 ps
+after the stage, TNS             -10,137 ps    -5,612 ps
+after the stage, hold            -29.5 ps      -12.1 ps
+global-route stage run time      4,152 s       2,575 s
+===============================  ============  ============
+
+The larger TNS after the tree comes from the stack SRAMs' write inputs and
+the ``done_vector`` registers, where hold buffers sit on shared nets of
+the stack unit's result valid (``build/exp/s8/tns_units.tcl``); the
+global-route stage's repairs took it below the old layout's. The first
+detailed pass of the trial had 28,187 violations at 70% of the die where
+the old one had 51,043. That run shared the machine with the sign-off run
+above and was stopped at 70% when free memory fell under 2.5 GB, so the
+trial has no finished detailed pass yet.
+
+The trial also looked at moving the fill registers' clock early, to take
+the hold buffers off the fill ports. Paths out of those registers hold by
+as little as about 6 ps at FF (``build/exp/s8/probe_down.tcl``), which agrees
+with the earlier trial of early port registers: the misses would move to
+the paths after them. It was not tried.

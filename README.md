@@ -13,12 +13,15 @@ OpenROAD flow.
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built by `make` to GDS and its whole `signoff run` ends in
-**SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top's global
-route ends with no overflow, but its setup on the global route's
-parasitics misses by 131.4 ps after the stage's repairs, and its detailed
-route left 71,420 violations after its first pass and 36,858 after its
-second, nearly all in the crowded west end, and did not converge within a
-working session; it has no GDS or sign-off run yet.
+**SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top now
+reaches GDS too, with its detailed route stopped after three passes and
+34,841 violations left, and its first whole `signoff run` (commit
+`8ca5cca`) ends in **SIGNOFF FAIL** with 18 checks passed. Setup misses by
+228.2 ps and hold by 26.7 ps there, and routing, DRC, LVS, slew and clock
+checks fail on the unfinished route. A wider west region, tried on a
+branch, cuts the global route's rounds from 22 to 7 and the first detailed
+pass's violations at 70% of the die from 51,043 to 28,187, and is the next
+layout to route (`runs/top_route.rst`).
 
 ## Targets
 
@@ -34,8 +37,11 @@ parasitics (`runs/top_clock.rst`), and from its routing stage run by
 `make top-gds` at commits `63bed1a` (stopped in detailed routing) and
 `cbe93c4` (stopped as detailed routing began), and from its global-route
 and detailed-route stages run by `make top-route` at commit `ccd2945`
-(stopped in the detailed route's second pass) (`runs/top_route.rst`).
-Runs are named in `runs/`.
+(stopped in the detailed route's second pass). The top's routed figures
+are from `make top-route` and `make top-gds` at commit `117735a` (the
+layout of `ccd2945` with three detailed passes) and from the command's
+whole run on it at commit `8ca5cca` (log `build/logs/signoff_top_s8.log`,
+`runs/top_route.rst`). Runs are named in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -48,12 +54,13 @@ Runs are named in `runs/`.
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
-| Top setup and hold | no negative slack | -131.4 ps setup (TNS -10,137 ps), -29.5 ps hold, on global-route parasitics after the global-route stage's repairs (commit `ccd2945`) | `runs/top_route.rst` | open |
-| Top routing | no overflow, no violation | global route: no overflow after 22 rounds (30% of M2, 5% of M3 to M7 held back); detailed route: 71,420 violations after its first pass, stopped in its second (commit `ccd2945`) | `runs/top_route.rst` | open |
+| Top setup and hold | no negative slack | -228.2 ps setup at SS (TNS -88.4 ns), -26.7 ps hold at FF, on the first routed layout (commit `8ca5cca`); wider west region: -88.5 ps and -12.1 ps after its global-route stage | top sign-off run, `runs/top_route.rst` | open |
+| Top routing | no overflow, no violation | 34,841 violations after three detailed passes; sign-off: routing 38 of 42 items, DRC 16 of 19 items and LVS (1,384 shorts) fail (commit `8ca5cca`) | top sign-off run, `runs/top_route.rst` | open |
+| Top slew, capacitance and clock checks | within the limits | 2,983 pins over 320 ps slew at SS, clock-path slew 261.4 ps at TT, port-register skew 118.3 ps at SS | top sign-off run | open |
 | Clock-path slew, tile | at most 60 ps | 52.0 ps at SS, 44.9 ps at TT | `make clock-slew` (tile), sign-off | met (tile) |
 | SLVT share, tile / top | at most 25% | 0.7% (routed) / 0.7% (placed) | `make check-cell-mix` | met (tile) |
 | Gated flops, tile / top | at least 90% | 99.0% (routed) / 97.9% (placed) | `make check-cell-mix` | met (tile) |
-| Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / not run / not run | tile sign-off run | open |
+| Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / did not run / not run | tile sign-off run; the top's power and IR stopped on parasitics that missed the scan port buffers' names | open |
 | Tile power at TT, full load | no limit set | 10.54 mW | tile sign-off run | recorded |
 | Idle and partial-load power | at most 15% and 40% of full load | 2.6% and 26.0% on placed netlists without parasitics | `make power-shares` on placement | open (final netlists not run) |
 | Scan shift through every chain | passes | tile 1 chain, top 16 chains (stitched netlist) pass | `make scan-shift` | met (tile routed) |
@@ -90,27 +97,27 @@ were byte-identical before and after.
 
 The pending list is `signoff/pending`. In short:
 
-- The top has no detailed route, GDS or sign-off run. Its routing runs in
-  two stages. The global-route stage repairs on wire estimates, routes
-  with 30% of M2 and 5% of M3 to M7 held back (no overflow after 22
-  rounds), and repairs setup and hold on the route. The detailed router's
-  first pass then left 71,420 violations (86,669 with 5% of M2 held back),
-  mostly end-of-line keep-outs and shorts on M2 to M4, and they fell far
-  more slowly from pass to pass than on the tile, so the stage was stopped
-  (`runs/top_route.rst`). After the second pass 36,858 were left, 97% of
-  them west of x = 200 um, where cells fill 85 to 100% of the rows in
-  25 um bins beside the west ports and the SRAMs' pin edges. Padding and spreading them cost 72 ps of estimated setup, and the
-  global route then overflowed on gated clock nets after 101 rounds, so
-  the stage keeps the unpadded placement.
-- On the global route's parasitics the top misses setup by 131.4 ps (TNS
-  -10,137 ps) and hold by 29.5 ps after the stage's repairs. The worst
-  endpoints are the fill buffers' data registers behind the L0 fill
-  ports, whose inputs pass two hold cells of about 150 ps each, and the
-  clock gates' enables, whose gate clock arrives about 230 ps before the
-  registers' leaves.
+- The top's first layout reaches GDS with its detailed route unfinished.
+  The router left 71,420, 36,858 and 34,841 violations after its first
+  three passes, nearly all at the west end, where the first ray SRAM stood
+  13 um from the ports and facing SRAM pin edges 12.1 um apart, and the
+  flow stops it there. Its whole sign-off run fails on routing, DRC, LVS
+  (router shorts), slew (2,983 pins, net repair runs only before the
+  global route), clock-path slew and port-register skew, parasitics on
+  eight nets, and the structure check's unlisted constant outputs and
+  unread inputs. Power and IR did not run, since the command's parasitics
+  missed the scan port buffers' names, which the ECO stage now renames.
+- Setup misses by 228.2 ps at SS (the L0 fill ports' registers behind two
+  hold cells, and clock-gate enables) and hold by 26.7 ps at FF.
+- A wider west region (194.4 um, 24 um SRAM channels, placement density
+  0.55) and a leaf balance that puts a gate's shared delay ahead of the
+  gate stand on the branch `floorplan`. Its global route needs 7 rounds
+  instead of 22 and reads -88.5 ps setup and -12.1 ps hold after the
+  stage's repairs; its first detailed pass was stopped at 70% of the die
+  with 28,187 violations, against 51,043 at that point before. Its route
+  is the next step.
 - Flat timing, the summed IR drop, the power shares on final netlists and
-  the top's own checks on its final layout have not run, since they need
-  the top's final layout.
+  the top's own checks on its final layout have not run on the routed top.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The command's check, run again with its
   version 1.6d, gives the same.
