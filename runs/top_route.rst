@@ -661,3 +661,37 @@ the hold buffers off the fill ports. Paths out of those registers hold by
 as little as about 6 ps at FF (``build/exp/s8/probe_down.tcl``), which agrees
 with the earlier trial of early port registers: the misses would move to
 the paths after them. It was not tried.
+
+Power, IR and the own checks on the first routed layout
+-------------------------------------------------------
+
+With the scan port buffers renamed (commit ``48475c8``, ``make top-gds``
+again), ``signoff run signoff/rtu_top.toml --only power,ir,parasitics``
+(log ``build/logs/signoff_top_power_s8.log``, report copied to
+``build/exp/s8/signoff_top_power_report.json``) found every loaded net with
+parasitics and gave 212.7 mW at TT for the whole unit, each tile counted at
+its own run's 10.54 mW. The static drop is 2.98% on VDD and 2.95% on VSS
+against the top's 2.0%, worst at x 75.8 um, y 135.3 um, between the ray
+SRAMs at the crowded west end, where the SRAMs leave the lower straps few
+ways in.
+
+The project's own checks on the same layout, run by ``make``:
+
+==================  =====  ==================================================
+Check               State  Figure
+==================  =====  ==================================================
+cell mix, top       pass   SLVT 3.6%, gated flops 98.0%
+scan shift, top     pass   16 chains, 12 through the tiles (6,769 flops each)
+flat timing         fail   func setup -290.1 ps at SS, hold -28.4 ps at SS
+                           and -39.8 ps at FF, shift hold -30.0 and -27.7 ps
+clock-path slew     fail   1,081 of 24,980 pins over 60 ps at SS, worst
+                           457.1 ps at ``ray0``'s clock pin (tile: pass)
+IR sum              fail   3.163% (tile 0.186%, top 2.977%) against 3.0%
+==================  =====  ==================================================
+
+The own clock-slew check counts SRAM clock pins, which the command's clock
+check does not, so its count is larger. The worst flat path is the command's worst path,
+``fill0_data[148]`` into ``fill_north.data_q[148]``, 61.9 ps worse. In the
+flat netlist the port budgets count from a mean clock arrival that takes
+in the tiles' registers too, which we take to be the difference; it was
+not checked.
