@@ -57,13 +57,14 @@ whole run on it at commit `8ca5cca` (log `build/logs/signoff_top_s8.log`,
 | Top setup and hold | no negative slack | -228.2 ps setup at SS (TNS -88.4 ns), -26.7 ps hold at FF, on the first routed layout (commit `8ca5cca`); wider west region: -88.5 ps and -12.1 ps after its global-route stage | top sign-off run, `runs/top_route.rst` | open |
 | Top routing | no overflow, no violation | 34,841 violations after three detailed passes; sign-off: routing 38 of 42 items, DRC 16 of 19 items and LVS (1,384 shorts) fail (commit `8ca5cca`) | top sign-off run, `runs/top_route.rst` | open |
 | Top slew, capacitance and clock checks | within the limits | 2,983 pins over 320 ps slew at SS, clock-path slew 261.4 ps at TT, port-register skew 118.3 ps at SS | top sign-off run | open |
-| Clock-path slew, tile | at most 60 ps | 52.0 ps at SS, 44.9 ps at TT | `make clock-slew` (tile), sign-off | met (tile) |
-| SLVT share, tile / top | at most 25% | 0.7% (routed) / 0.7% (placed) | `make check-cell-mix` | met (tile) |
-| Gated flops, tile / top | at least 90% | 99.0% (routed) / 97.9% (placed) | `make check-cell-mix` | met (tile) |
-| Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / did not run / not run | tile sign-off run; the top's power and IR stopped on parasitics that missed the scan port buffers' names | open |
-| Tile power at TT, full load | no limit set | 10.54 mW | tile sign-off run | recorded |
+| Flat timing across the hierarchy | no negative slack | func setup -290.1 ps at SS, hold -39.8 ps at FF (first routed layout, commit `48475c8`) | `make flat-timing` | open |
+| Clock-path slew, tile / top | at most 60 ps | 52.0 ps at SS / 457.1 ps at SS (1,081 of 24,980 pins over, SRAM clock pins the worst) | `make clock-slew` on the routed layouts, sign-off | met (tile), open (top) |
+| SLVT share, tile / top | at most 25% | 0.7% / 3.6% (routed) | `make check-cell-mix` | met |
+| Gated flops, tile / top | at least 90% | 99.0% / 98.0% (routed) | `make check-cell-mix` | met |
+| Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 2.98% / 3.16% | tile sign-off run; top run of power, ir and parasitics at commit `48475c8`; `make ir-sum` | open |
+| Power at TT, full load, tile / whole unit | no limit set | 10.54 mW / 212.7 mW | tile sign-off run, top run of power at commit `48475c8` | recorded |
 | Idle and partial-load power | at most 15% and 40% of full load | 2.6% and 26.0% on placed netlists without parasitics | `make power-shares` on placement | open (final netlists not run) |
-| Scan shift through every chain | passes | tile 1 chain, top 16 chains (stitched netlist) pass | `make scan-shift` | met (tile routed) |
+| Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists | `make scan-shift` | met |
 | Cells, tile / top | about 28,000 / 16,000 | 44,581 routed / 59,385 placed | sign-off `size`, `runs/placement.rst` | over the estimate |
 
 `TILES` is 12, the smallest accepted count, since the whole unit is already
@@ -105,8 +106,10 @@ The pending list is `signoff/pending`. In short:
   (router shorts), slew (2,983 pins, net repair runs only before the
   global route), clock-path slew and port-register skew, parasitics on
   eight nets, and the structure check's unlisted constant outputs and
-  unread inputs. Power and IR did not run, since the command's parasitics
-  missed the scan port buffers' names, which the ECO stage now renames.
+  unread inputs. Power and IR did not run there, since the command's
+  parasitics missed the scan port buffers' names. The ECO stage now
+  renames them, and a run of power, ir and parasitics then passed power
+  and parasitics and failed IR.
 - Setup misses by 228.2 ps at SS (the L0 fill ports' registers behind two
   hold cells, and clock-gate enables) and hold by 26.7 ps at FF.
 - A wider west region (194.4 um, 24 um SRAM channels, placement density
@@ -116,8 +119,11 @@ The pending list is `signoff/pending`. In short:
   stage's repairs; its first detailed pass was stopped at 70% of the die
   with 28,187 violations, against 51,043 at that point before. Its route
   is the next step.
-- Flat timing, the summed IR drop, the power shares on final netlists and
-  the top's own checks on its final layout have not run on the routed top.
+- The top's static drop is 2.98% against its 2.0%, worst between the ray
+  SRAMs at the west end, so the sum with the tile is 3.16% against 3%.
+  Flat timing and the top's clock-path slew fail with the route; scan
+  shift and the cell mix pass on the routed netlists. The power shares on
+  the final netlists have not finished.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The command's check, run again with its
   version 1.6d, gives the same.
