@@ -24,12 +24,16 @@ set spine_wires [expr {2 * 670}]
 set strip_wires {north 344 south 280}
 set strip_height 25.92
 set channel_width 8.64
-set west_width 142.56
+# The west region is wider than the 130 um first planned. With 13 um between the west
+# ports and the first SRAM and 12 um channels between facing SRAM pin edges, the
+# cells there filled 85 to 100% of the rows and the detailed router left nearly all
+# of its violations in them. The ports now get about 40 um and each channel 24 um.
+set west_width 194.4
 set east_width 10.8
 set tile_rows {0 {north R0} 1 {south MX}}
 set tile_name_pattern {g_row\[(\d+)\]\.g_tile\[(\d+)\]\.tile}
 set sram_gap 19.44
-set sram_channel 12.096
+set sram_channel 24.192
 set spine_srams {ray0 MY ray1 R0 ray2 MY hit R0}
 set north_stacks {stack0 MY stack1 R0}
 set south_stacks {stack2 MY stack3 R0}
@@ -73,7 +77,9 @@ set macro_grids {
 
 # placement
 set place_vts {LVT RVT SLVT}
-set place_density 0.65
+# Hold buffers, the clock tree and repair add about a quarter to the placed area in
+# the west region, which at 0.65 ended 85 to 100% full.
+set place_density 0.55
 # The tiles' chains are stitched later, and until then the tile's view has no arc
 # to scan_out.
 set unconstrained_allowed {scan_out*}

@@ -355,6 +355,33 @@ proc balance_taps {} {
 # registers or a tile pin, is timed at SS as the mean of its loads, and early leaves
 # get buffers ahead of their loads up to the 99th percentile of all leaves. The
 # latest percent are left late rather than raise every other leaf.
+# Where every leaf below a gate is early, the delay they share goes ahead of the
+# gate instead. Below it, the delay left the gate's own clock that much earlier than
+# its registers, and the enables of the slot-state and stack-unit gates missed
+# setup by up to 130 ps after the global route.
+proc leaf_gate {name} {
+  set net [[ord::get_db_block] findNet $name]
+  for {set depth 0} {$depth < 80} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 proc leaf_loads {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -403,7 +430,30 @@ proc balance_leaves {} {
     }
     set added 0
     set early 0
+    set gates {}
     dict for {net mean} $means {
+      set gate [leaf_gate $net]
+      if {$gate ne ""} {
+        dict lappend gates $gate $net
+      }
+    }
+    set shifted {}
+    set gates_moved 0
+    dict for {gate nets} $gates {
+      set gap [tcl::mathfunc::min {*}[lmap net $nets {expr {$target - [dict get $means $net]}}]]
+      if {$gap < $::balance_tolerance} continue
+      incr gates_moved
+      set pin [get_pins [$gate getName]/CLK]
+      for {set count 0} {$count < max(1, round($gap / 26.0))} {incr count} {
+        insert_buffer -load_pins $pin -buffer_cell $::tap_delay_buffer -buffer_name clk_gate_delay
+        incr added
+      }
+      foreach net $nets {
+        dict set shifted $net 1
+      }
+    }
+    dict for {net mean} $means {
+      if {[dict exists $shifted $net]} continue
       set gap [expr {$target - $mean}]
       if {$gap < $::balance_tolerance} continue
       incr early
@@ -419,8 +469,8 @@ proc balance_leaves {} {
         incr added
       }
     }
-    puts [format "leaf balance round %d: %d leaves from %.1f to %.1f ps, target %.1f, %d early, %d buffers" \
-      $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target $early $added]
+    puts [format "leaf balance round %d: %d leaves from %.1f to %.1f ps, target %.1f, %d gates and %d leaves early, %d buffers" \
+      $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target $gates_moved $early $added]
     if {!$added} break
     estimate_parasitics -placement
   }
