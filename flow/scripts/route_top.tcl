@@ -6,14 +6,12 @@ read_db $out/groute.odb
 # detailed route
 # A violation report is written after every pass, so a run stopped early still
 # shows where the router struggles.
-# The router is held to two passes. On this layout its first pass took 43 minutes
-# and left 71,420 violations, its second 73 minutes and left 36,858, nearly all in
-# the crowded rows at the spine's west end, and further passes could not finish
-# within a working session; two passes let the layout reach the final stage, GDS
-# and sign-off, with the violations left listed as a miss. The cap goes back up
-# when those rows are thinned.
+# With the west region at 142.56 um the router left 71,420, 36,858 and 34,841
+# violations after its first three passes, nearly all in the crowded rows at the
+# spine's west end, and that layout went to GDS after three passes (iterations 0
+# to 2, -droute_end_iter 2) as a miss. The widened west region is routed uncapped.
 set_thread_count $route_threads
-detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 2 -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 write_db $out/droute.odb
 
 # fill
