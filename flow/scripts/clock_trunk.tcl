@@ -457,11 +457,27 @@ proc balance_leaves {} {
       set gap [expr {$target - $mean}]
       if {$gap < $::balance_tolerance} continue
       incr early
-      # SRAM clock pins hung on a leaf move with its registers.
-      set pins [lmap load [dict get $leaves $net] {get_pins [lindex $load 0]}]
+      # The delay goes ahead of the leaf's own driver, which keeps driving the
+      # leaf. Put ahead of the loads, a BUFx4 drove whole leaves, SRAM clock pins
+      # included, and the clock-path slew reached 261 ps at sign-off.
+      set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
+      set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
       foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] in $::kit_macros} {
-          lappend pins [get_pins [[$iterm getInst] getName]/clk]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+          set master ""
+        }
+      }
+      if {[string match BUF* $master]} {
+        set pins [get_pins [[$driver getInst] getName]/A]
+      } elseif {[string match ICG* $master]} {
+        set pins [get_pins [[$driver getInst] getName]/CLK]
+      } else {
+        # SRAM clock pins hung on a leaf move with its registers.
+        set pins [lmap load [dict get $leaves $net] {get_pins [lindex $load 0]}]
+        foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+          if {[[[$iterm getInst] getMaster] getName] in $::kit_macros} {
+            lappend pins [get_pins [[$iterm getInst] getName]/clk]
+          }
         }
       }
       for {set count 0} {$count < max(1, round($gap / 26.0))} {incr count} {
