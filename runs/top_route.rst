@@ -662,6 +662,14 @@ as little as about 6 ps at FF (``build/exp/s8/probe_down.tcl``), which agrees
 with the earlier trial of early port registers: the misses would move to
 the paths after them. It was not tried.
 
+After the sign-off run's clock findings, the leaf balance puts each
+leaf's delay ahead of the leaf's own driver instead of ahead of its loads
+(commit ``3274500``), so that the tree's leaf buffer keeps driving the
+registers and SRAM clock pins. The trial's branch, with that change, was
+merged into the flow at commit ``25aea16``. Its clock-tree stage was
+running again when these records were written, so the figures above are
+from the trial before that change.
+
 Power, IR and the own checks on the first routed layout
 -------------------------------------------------------
 

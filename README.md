@@ -18,10 +18,12 @@ reaches GDS too, with its detailed route stopped after three passes and
 34,841 violations left, and its first whole `signoff run` (commit
 `8ca5cca`) ends in **SIGNOFF FAIL** with 18 checks passed. Setup misses by
 228.2 ps and hold by 26.7 ps there, and routing, DRC, LVS, slew and clock
-checks fail on the unfinished route. A wider west region, tried on a
-branch, cuts the global route's rounds from 22 to 7 and the first detailed
-pass's violations at 70% of the die from 51,043 to 28,187, and is the next
-layout to route (`runs/top_route.rst`).
+checks fail on the unfinished route. Since commit `25aea16` the flow
+builds a wider west region instead, which in a trial cut the global
+route's rounds from 22 to 7 and the first detailed pass's violations at
+70% of the die from 51,043 to 28,187. It has not been routed to the end,
+so every routed figure below is from the earlier floorplan
+(`runs/top_route.rst`).
 
 ## Targets
 
@@ -114,9 +116,10 @@ The pending list is `signoff/pending`. In short:
   hold cells, and clock-gate enables) and hold by 26.7 ps at FF.
 - A wider west region (194.4 um, 24 um SRAM channels, placement density
   0.55) and a leaf balance that puts a gate's shared delay ahead of the
-  gate stand on the branch `floorplan`. Its global route needs 7 rounds
-  instead of 22 and reads -88.5 ps setup and -12.1 ps hold after the
-  stage's repairs; its first detailed pass was stopped at 70% of the die
+  gate are in the flow since commit `25aea16`, with each leaf's delay now
+  ahead of the leaf's own driver. In the trial (before that last change)
+  the global route needed 7 rounds instead of 22 and read -88.5 ps setup
+  and -12.1 ps hold after the stage's repairs; its first detailed pass was stopped at 70% of the die
   with 28,187 violations, against 51,043 at that point before. Its route
   is the next step.
 - The top's static drop is 2.98% against its 2.0%, worst between the ray
