@@ -695,6 +695,7 @@ flat timing         fail   func setup -290.1 ps at SS, hold -28.4 ps at SS
 clock-path slew     fail   1,081 of 24,980 pins over 60 ps at SS, worst
                            457.1 ps at ``ray0``'s clock pin (tile: pass)
 IR sum              fail   3.163% (tile 0.186%, top 2.977%) against 3.0%
+power shares        pass   idle 10.8% and partial 32.3% of 193.0 mW at TT
 ==================  =====  ==================================================
 
 The own clock-slew check counts SRAM clock pins, which the command's clock

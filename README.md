@@ -65,7 +65,7 @@ whole run on it at commit `8ca5cca` (log `build/logs/signoff_top_s8.log`,
 | Gated flops, tile / top | at least 90% | 99.0% / 98.0% (routed) | `make check-cell-mix` | met |
 | Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 2.98% / 3.16% | tile sign-off run; top run of power, ir and parasitics at commit `48475c8`; `make ir-sum` | open |
 | Power at TT, full load, tile / whole unit | no limit set | 10.54 mW / 212.7 mW | tile sign-off run, top run of power at commit `48475c8` | recorded |
-| Idle and partial-load power | at most 15% and 40% of full load | 2.6% and 26.0% on placed netlists without parasitics | `make power-shares` on placement | open (final netlists not run) |
+| Idle and partial-load power | at most 15% and 40% of full load | 10.8% and 32.3% of 193.0 mW, on the routed netlists of the first routed layout (commit `48475c8`) | `make power-shares` | met on that layout |
 | Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists | `make scan-shift` | met |
 | Cells, tile / top | about 28,000 / 16,000 | 44,581 routed / 59,385 placed | sign-off `size`, `runs/placement.rst` | over the estimate |
 
@@ -125,8 +125,8 @@ The pending list is `signoff/pending`. In short:
 - The top's static drop is 2.98% against its 2.0%, worst between the ray
   SRAMs at the west end, so the sum with the tile is 3.16% against 3%.
   Flat timing and the top's clock-path slew fail with the route; scan
-  shift and the cell mix pass on the routed netlists. The power shares on
-  the final netlists have not finished.
+  shift, the cell mix and the power shares (idle 10.8%, partial 32.3%)
+  pass on the routed netlists.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The command's check, run again with its
   version 1.6d, gives the same.
