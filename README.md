@@ -67,7 +67,7 @@ whole run on it at commit `8ca5cca` (log `build/logs/signoff_top_s8.log`,
 | Power at TT, full load, tile / whole unit | no limit set | 10.54 mW / 212.7 mW | tile sign-off run, top run of power at commit `48475c8` | recorded |
 | Idle and partial-load power | at most 15% and 40% of full load | 10.8% and 32.3% of 193.0 mW, on the routed netlists of the first routed layout (commit `48475c8`) | `make power-shares` | met on that layout |
 | Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists | `make scan-shift` | met |
-| Cells, tile / top | about 28,000 / 16,000 | 44,581 routed / 59,385 placed | sign-off `size`, `runs/placement.rst` | over the estimate |
+| Cells, tile / top | about 28,000 / 16,000 | 44,581 / 90,580 routed (fill, taps and decaps aside) | sign-off `size`, `make check-cell-mix` | over the estimate |
 
 `TILES` is 12, the smallest accepted count, since the whole unit is already
 about 555,000 placed cells against the estimate of 350,000. Fourteen tiles
