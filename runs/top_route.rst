@@ -666,9 +666,13 @@ After the sign-off run's clock findings, the leaf balance puts each
 leaf's delay ahead of the leaf's own driver instead of ahead of its loads
 (commit ``3274500``), so that the tree's leaf buffer keeps driving the
 registers and SRAM clock pins. The trial's branch, with that change, was
-merged into the flow at commit ``25aea16``. Its clock-tree stage was
-running again when these records were written, so the figures above are
-from the trial before that change.
+merged into the flow at commit ``25aea16``. Its clock-tree stage, run
+again with that change (``make top-groute`` in the trial's folder), ends
+at setup -531.1 ps (TNS -166.1 ns) and hold +3.1 ps on estimates, with
+7,280 hold buffers and the fullest bin at 72.4%, against -505.5 ps,
+-180.7 ns, +4.5 ps and 7,321 before it. Its global-route stage was still
+running when these records were written, and its clock-path slew has not
+been measured.
 
 Power, IR and the own checks on the first routed layout
 -------------------------------------------------------
