@@ -670,9 +670,17 @@ merged into the flow at commit ``25aea16``. Its clock-tree stage, run
 again with that change (``make top-groute`` in the trial's folder), ends
 at setup -531.1 ps (TNS -166.1 ns) and hold +3.1 ps on estimates, with
 7,280 hold buffers and the fullest bin at 72.4%, against -505.5 ps,
--180.7 ns, +4.5 ps and 7,321 before it. Its global-route stage was still
-running when these records were written, and its clock-path slew has not
-been measured.
+-180.7 ns, +4.5 ps and 7,321 before it. Its global-route stage (3,496 s,
+no overflow after 7 rounds) ends at setup -127.1 ps, TNS -85,216 ps and
+hold -29.5 ps, against -88.5 ps, -5,612 ps and -12.1 ps before the change.
+The worst endpoints are now the ``stack3`` SRAM's inputs. Before the
+change the stack SRAMs' clock pins hung on leaves that a BUFx4 delay
+buffer drove (250 ps of slew at ``stack2``'s pin in the trial), which
+delayed their clock. We take the tree's own leaf buffer to bring it
+earlier now, so that the write paths, which carry hold buffers on shared
+nets, miss; the paths have not been compared one by one. The clock-path slew of this layout has not been measured. The
+change stays in the flow, since the slew is a sign-off failure, and the
+SRAM write paths are the next thing to repair.
 
 Power, IR and the own checks on the first routed layout
 -------------------------------------------------------

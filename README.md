@@ -120,8 +120,11 @@ The pending list is `signoff/pending`. In short:
   ahead of the leaf's own driver. In the trial (before that last change)
   the global route needed 7 rounds instead of 22 and read -88.5 ps setup
   and -12.1 ps hold after the stage's repairs; its first detailed pass was stopped at 70% of the die
-  with 28,187 violations, against 51,043 at that point before. Its route
-  is the next step.
+  with 28,187 violations, against 51,043 at that point before. With the
+  leaf delay ahead of each leaf's driver, the current flow's global-route
+  stage reads -127.1 ps setup (TNS -85,216 ps) and -29.5 ps hold, the
+  stack SRAMs' write inputs now the worst; those paths and the detailed
+  route are the next steps.
 - The top's static drop is 2.98% against its 2.0%, worst between the ray
   SRAMs at the west end, so the sum with the tile is 3.16% against 3%.
   Flat timing and the top's clock-path slew fail with the route; scan
