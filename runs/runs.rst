@@ -62,4 +62,5 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 49   top, wide west region     global rte   -88.5      -5,612     -12.1  0         \-      7 rounds       top_route.rst
 50   top, wide west region     detail rte   \-         \-         \-     \-        28,187  pass 0 at 70%  top_route.rst
 51   top, leaf delay ahead     global rte   -127.1     -85,216    -29.5  0         \-      7 rounds       top_route.rst
+52   top, leaf delay ahead     detail rte   \-         \-         \-     \-        41,459  pass 0         top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

@@ -682,6 +682,13 @@ nets, miss; the paths have not been compared one by one. The clock-path slew of 
 change stays in the flow, since the slew is a sign-off failure, and the
 SRAM write paths are the next thing to repair.
 
+The detailed route of that layout (``make top-route`` in the trial's
+folder, 12 threads, log copied to
+``build/exp/s8/route_top_current_flow.log``) left 41,459 violations after
+its first pass, in 32 minutes at 35.3 GB, against 71,420 in 43 minutes
+for the old floorplan. Its later passes had not run when this was
+written.
+
 Power, IR and the own checks on the first routed layout
 -------------------------------------------------------
 

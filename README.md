@@ -123,8 +123,9 @@ The pending list is `signoff/pending`. In short:
   with 28,187 violations, against 51,043 at that point before. With the
   leaf delay ahead of each leaf's driver, the current flow's global-route
   stage reads -127.1 ps setup (TNS -85,216 ps) and -29.5 ps hold, the
-  stack SRAMs' write inputs now the worst; those paths and the detailed
-  route are the next steps.
+  stack SRAMs' write inputs now the worst. Its first detailed pass left
+  41,459 violations, against 71,420 for the old floorplan. The SRAM write
+  paths and the rest of the detailed route are the next steps.
 - The top's static drop is 2.98% against its 2.0%, worst between the ray
   SRAMs at the west end, so the sum with the tile is 3.16% against 3%.
   Flat timing and the top's clock-path slew fail with the route; scan
