@@ -4,13 +4,17 @@ source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
 read_db $out/groute.odb
 
 # detailed route
-# A violation report is written after every pass, so a run stopped early still
-# shows where the router struggles.
+# The router writes a violation report after each pass from the second on
+# (route_drc.rpt-N.rpt, N counting from 0), and a database after each pass into
+# route_snapshots (drt_iterN.odb), so that a run stopped early still shows where
+# the router struggles and leaves a routed layout to read.
 # With the west region at 142.56 um the router left 71,420, 36,858 and 34,841
 # violations after its first three passes, nearly all in the crowded rows at the
 # spine's west end, and that layout went to GDS after three passes (iterations 0
 # to 2, -droute_end_iter 2) as a miss. The widened west region is routed uncapped.
 set_thread_count $route_threads
+file mkdir $out/route_snapshots
+detailed_route_debug -snapshot_dir $out/route_snapshots
 detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 write_db $out/droute.odb
 
