@@ -14,6 +14,9 @@ read_db $out/groute.odb
 # to 2, -droute_end_iter 2) as a miss. The widened west region is routed uncapped.
 set_thread_count $route_threads
 file mkdir $out/route_snapshots
+# The router writes its snapshots only at the debug level below. On a small test
+# block every pass's violations were the same with and without it.
+set_debug_level DRT snapshot 1
 detailed_route_debug -snapshot_dir $out/route_snapshots
 detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 write_db $out/droute.odb
