@@ -12,7 +12,10 @@ read_db $out/groute.odb
 # violations after its first three passes, nearly all in the crowded rows at the
 # spine's west end, and that layout went to GDS after three passes (iterations 0
 # to 2, -droute_end_iter 2) as a miss. The widened west region is routed uncapped.
-set_thread_count $route_threads
+# The detailed route is the longest stage and runs alone on the machine's 15 cores,
+# so it takes 14 threads rather than the 12 of the other routing stages. Its result
+# repeats at a fixed thread count.
+set_thread_count 14
 file mkdir $out/route_snapshots
 # The router writes its snapshots only at the debug level below. On a small test
 # block every pass's violations were the same with and without it.
