@@ -68,4 +68,6 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 55   top, stacks face west     global rte   -39.3      -824       -3.5   0         \-      81 failing     top_route.rst
 56   top, spine SRAMs west     global rte   -105.4     -20,914    -2.0   0         \-      655 failing    top_route.rst
 57   top, stacks face west     detail rte   \-         \-         \-     \-        9,460   3 passes       top_route.rst
+58   top, region hold-back     global rte   \-         \-         \-     wraps     \-      not taken      top_route.rst
+59   top, M5 straps 5.4 um     global rte   -57.6      -16,036    -19.5  0         \-      not taken      top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

@@ -29,10 +29,16 @@ of each half face west instead of each other (commit `5fd93e6`). On that
 flow the top's global-route stage reads -39.3 ps setup, TNS -0.8 ns and
 -3.5 ps hold with no overflow, against -127.1 ps, -85.2 ns and -29.5 ps
 before the clock change. Its detailed route left 39,966, 11,997 and 9,460
-violations after its first three passes and had not finished when this was
-written. The wider west region with the banks facing each other stalled in
-the two stack channels at 11,050 violations after three passes, so every
-routed figure below is still from the earlier floorplan
+violations after its first three passes, and two thirds of those sit in
+four kinds of place: the stack channels, the collector fences' corners at
+the first tile column, the rows under the ray SRAMs and the ray SRAM
+channels. The route stage now writes a database after each pass (commit
+`ce4adb1`), and that route was running again when this was written. A
+second detailed route on a routed top database stops with DRT-1231 in its
+first pass, so a top route cannot be carried over a session's end and runs
+in one piece. The wider west region with the banks facing each other
+stalled in the two stack channels at 11,050 violations after three
+passes, so every routed figure below is still from the earlier floorplan
 (`runs/top_route.rst`).
 
 ## Targets
@@ -54,7 +60,9 @@ are from `make top-route` and `make top-gds` at commit `117735a` (the
 layout of `ccd2945` with three detailed passes) and from the command's
 whole run on it at commit `8ca5cca` (log `build/logs/signoff_top_s8.log`,
 `runs/top_route.rst`). The current flow's global-route figures are from
-`make top-groute` on the flow of commit `5fd93e6`, run from synthesis, and
+`make top-groute` on the flow of commit `5fd93e6`, run from synthesis, the
+M5 strap trial from `make top-groute` on commit `5b0fd6a` with the M5
+straps at 5.4 um, and
 CI passed in a fresh clone with an empty HOME at commit `340de8b` (5
 passed, 0 failed, the triangle latency open, 1,370 s). Runs are named in
 `runs/`.
@@ -128,7 +136,16 @@ The pending list is `signoff/pending`. In short:
   and no overflow. Its detailed route left 9,460 violations after three
   passes (11,050 before), the channel that holds the second bank's pins
   still the densest and the slowest to clear; its end, ECO and sign-off
-  are the next steps.
+  are the next steps. The collector fences' corners, where the
+  collectors' wires turn north between the stack bank and the first tile,
+  hold as many (2,036) as the stack channels (2,045). Holding back tracks
+  there by the global router's region adjustments is not usable: the
+  router's capacities wrap (GRT-0113, GRT-0114). A wider corridor between
+  the stack banks and the first tile, and a wider stack channel, are the
+  next floorplan candidates.
+- A second detailed route on a routed top database stops in its first
+  pass with DRT-1231 (a pin with no access point), with or without
+  `-no_pin_access`, so the top's detailed route must run in one session.
 - The SRAM clock pins hang on the nearest register leaf after the tree and
   are not part of the leaf balance. After the global-route stage with the
   clock buffers kept they arrive 30 to 124 ps after the registers' median
@@ -138,7 +155,10 @@ The pending list is `signoff/pending`. In short:
   SRAMs at the west end, so the sum with the tile is 3.16% against 3%.
   OpenROAD's grid analysis puts the cause at the rows' ends in the SRAM
   channels, which one M5 strap each feeds, and reads a 43% smaller worst
-  drop with M5 straps at 5.4 um pitch. That grid is not yet in the flow.
+  drop with M5 straps at 5.4 um pitch. Built that way, the top's
+  global-route stage read -57.6 ps setup, TNS -16.0 ns and -19.5 ps hold,
+  against -39.3 ps, -0.8 ns and -3.5 ps, so the flow keeps 10.8 um. Straps
+  added only at the channels' row ends are the next candidate.
   Flat timing and the top's clock-path slew fail with the route; scan
   shift, the cell mix and the power shares (idle 10.8%, partial 32.3%)
   pass on the routed netlists.
