@@ -24,6 +24,9 @@ set block [ord::get_db_block]
 # before the rest and were the worst capture points after the global route. The
 # tree's buffers are kept as the clock-tree stage balanced them. Its clock gates
 # stay free, since net repair must buffer ahead of their enable pins.
+# Supply pins are connected first: global_connect skips a do-not-touch cell
+# (ODB-0383), which left the 5,295 tree buffers' VDD and VSS pins without a net.
+global_connect
 set clock_cells 0
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
