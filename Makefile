@@ -261,8 +261,12 @@ $(TILE)/droute.def: $(TILE)/route.odb
 runs/layout_tile.png: $(TILE)/droute.def flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py $< $@
 
+# The top's detailed-route violations over its placement
+runs/drc_map_top.png: $(TOP)/place.def $(TOP)/route_drc.rpt $(TILE)/rtu_tile.lef flow/scripts/drc_map.py
+	$(PYTHON_EXE) flow/scripts/drc_map.py $(TOP)/place.def $(TOP)/route_drc.rpt $@ $(TILE)/rtu_tile.lef
+
 .PHONY: pictures
-pictures: runs/layout_top.png runs/layout_tile.png
+pictures: runs/layout_top.png runs/layout_tile.png runs/drc_map_top.png
 
 # model, cases and own checks
 .PHONY: cases model-check latency-check ci

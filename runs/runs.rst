@@ -70,4 +70,7 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 57   top, stacks face west     detail rte   \-         \-         \-     \-        9,460   3 passes       top_route.rst
 58   top, region hold-back     global rte   \-         \-         \-     wraps     \-      not taken      top_route.rst
 59   top, M5 straps 5.4 um     global rte   -57.6      -16,036    -19.5  0         \-      not taken      top_route.rst
+60   top, stacks face west     detail rte   \-         \-         \-     \-        2,482   4 passes       top_route.rst
+61   top, stacks face west     detail rte   \-         \-         \-     \-        1,291   7 passes       top_route.rst
+62   top, seventh pass         final        -146.2     -16,467    -17.5  \-        1,291   extracted      top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

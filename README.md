@@ -28,18 +28,19 @@ which had swapped the first tap's trunk and delay line to SLVT and left
 of each half face west instead of each other (commit `5fd93e6`). On that
 flow the top's global-route stage reads -39.3 ps setup, TNS -0.8 ns and
 -3.5 ps hold with no overflow, against -127.1 ps, -85.2 ns and -29.5 ps
-before the clock change. Its detailed route left 39,966, 11,997 and 9,460
-violations after its first three passes, and two thirds of those sit in
-four kinds of place: the stack channels, the collector fences' corners at
-the first tile column, the rows under the ray SRAMs and the ray SRAM
-channels. The route stage now writes a database after each pass (commit
-`ce4adb1`), and that route was running again when this was written. A
-second detailed route on a routed top database stops with DRT-1231 in its
-first pass, so a top route cannot be carried over a session's end and runs
-in one piece. The wider west region with the banks facing each other
-stalled in the two stack channels at 11,050 violations after three
-passes, so every routed figure below is still from the earlier floorplan
-(`runs/top_route.rst`).
+before the clock change. Its detailed route left 39,966, 11,997, 9,460,
+2,482, 1,630, 1,474 and 1,291 violations after its first seven passes, and
+by then nearly all of them sat at the two collector fences' corners at the
+first tile column, where the collectors' wires turn north through a 19 um
+corridor between the stack bank and the tile (`runs/drc_map_top.png`). It
+was stopped there, and that layout went through fill, the final stage and
+GDS (commit `ce4adb1`, route stopped by hand after seven passes,
+`runs/top_route.rst`). The route stage now writes a database after each
+pass. A second detailed route on a routed top database stops with DRT-1231
+in its first pass, so a top route cannot be carried over a session's end.
+A floorplan with that corridor twice as wide is being built.
+
+![Detailed-route violations after seven passes (red) over the placed top of commit ce4adb1, drawn by flow/scripts/drc_map.py: the two collector corners at the first tile column hold nearly all](runs/drc_map_top.png)
 
 ## Targets
 
