@@ -73,4 +73,6 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 60   top, stacks face west     detail rte   \-         \-         \-     \-        2,482   4 passes       top_route.rst
 61   top, stacks face west     detail rte   \-         \-         \-     \-        1,291   7 passes       top_route.rst
 62   top, seventh pass         final        -146.2     -16,467    -17.5  \-        1,291   extracted      top_route.rst
+63   top, corridor 38.9 um     global rte   -104.2     -263       -4.2   0         \-      2 worst ends   top_route.rst
+64   top, seventh pass         sign-off     -146 (SO)  -17,050    -17.5  \-        fail    20 passed      top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

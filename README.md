@@ -13,13 +13,20 @@ OpenROAD flow.
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built by `make` to GDS and its whole `signoff run` ends in
-**SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top reached
-GDS once, on an earlier floorplan with its detailed route stopped after
-three passes and 34,841 violations left, and its first whole `signoff run`
-(commit `8ca5cca`) ends in **SIGNOFF FAIL** with 18 checks passed. Setup
-misses by 228.2 ps and hold by 26.7 ps there, and routing, DRC, LVS, slew
-and clock checks fail on the unfinished route. The structure check passes
-since commit `d1de7cf`, with every constant output and unread input listed.
+**SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top's current
+layout reaches GDS with its detailed route stopped after seven passes and
+1,291 violations left, and its whole `signoff run --record` (commit
+`ce4adb1`, log `build/logs/signoff_top_s10.log`) ends in **SIGNOFF FAIL**
+with 20 checks passed. Setup misses by 146.2 ps at SS and hold by 17.5 ps
+at FF; routing (34 of 38 rule items), DRC (7 of 10 judged deck items) and
+LVS (83 shorts) fail at the two collector corners where the route
+stalled; 1,237 pins are over the slew limit and 19 clock pins over the
+clock-slew limit. The static drop now passes (1.84%, and 2.03% summed with
+the tile). The ir and record checks fail only on pending rows that no
+miss stands behind any more (removed since), and levels fails because the
+run was made in a second checkout with no run of the tile in its build
+folder. The earlier floorplan's first whole run (commit `8ca5cca`) ended
+in SIGNOFF FAIL with 18 checks passed.
 
 The flow has changed since. The west region is wider (commit `25aea16`),
 the global-route stage keeps the clock tree's buffers from setup repair,
@@ -38,7 +45,8 @@ GDS (commit `ce4adb1`, route stopped by hand after seven passes,
 `runs/top_route.rst`). The route stage now writes a database after each
 pass. A second detailed route on a routed top database stops with DRT-1231
 in its first pass, so a top route cannot be carried over a session's end.
-A floorplan with that corridor twice as wide is being built.
+A floorplan with that corridor twice as wide is built to its global
+route (branch commit `3f3d5b6`), not yet routed.
 
 ![Detailed-route violations after seven passes (red) over the placed top of commit ce4adb1, drawn by flow/scripts/drc_map.py: the two collector corners at the first tile column hold nearly all](runs/drc_map_top.png)
 
@@ -57,10 +65,12 @@ parasitics (`runs/top_clock.rst`), and from its routing stage run by
 `cbe93c4` (stopped as detailed routing began), and from its global-route
 and detailed-route stages run by `make top-route` at commit `ccd2945`
 (stopped in the detailed route's second pass). The top's routed figures
-are from `make top-route` and `make top-gds` at commit `117735a` (the
-layout of `ccd2945` with three detailed passes) and from the command's
-whole run on it at commit `8ca5cca` (log `build/logs/signoff_top_s8.log`,
-`runs/top_route.rst`). The current flow's global-route figures are from
+are from the current flow's layout (`make top-gds` at commit `ce4adb1`,
+the route stopped by hand after seven passes and its last pass's database
+filled by the route stage's steps) and the command's whole run on it with
+`--record` at commit `ce4adb1` (log `build/logs/signoff_top_s10.log`); the
+first routed layout's figures are from commits `117735a` and `8ca5cca`
+(log `build/logs/signoff_top_s8.log`, `runs/top_route.rst`). The current flow's global-route figures are from
 `make top-groute` on the flow of commit `5fd93e6`, run from synthesis, the
 M5 strap trial from `make top-groute` on commit `5b0fd6a` with the M5
 straps at 5.4 um, and
@@ -79,14 +89,14 @@ passed, 0 failed, the triangle latency open, 1,370 s). Runs are named in
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
-| Top setup and hold | no negative slack | -228.2 ps setup at SS (TNS -88.4 ns), -26.7 ps hold at FF, on the first routed layout (commit `8ca5cca`); current flow (commit `5fd93e6`): -39.3 ps setup (TNS -0.8 ns) and -3.5 ps hold after its global-route stage | top sign-off run, `make top-groute`, `runs/top_route.rst` | open |
-| Top routing | no overflow, no violation | 34,841 violations after three detailed passes; sign-off: routing 38 of 42 items, DRC 16 of 19 items and LVS (1,384 shorts) fail (commit `8ca5cca`); wider west region with the stack banks facing each other: 11,050 after three passes (commit `de3a849`) | top sign-off run, `make top-route`, `runs/top_route.rst` | open |
-| Top slew, capacitance and clock checks | within the limits | 2,983 pins over 320 ps slew at SS, clock-path slew 261.4 ps at TT, port-register skew 118.3 ps at SS | top sign-off run | open |
-| Flat timing across the hierarchy | no negative slack | func setup -290.1 ps at SS, hold -39.8 ps at FF (first routed layout, commit `48475c8`) | `make flat-timing` | open |
-| Clock-path slew, tile / top | at most 60 ps | 52.0 ps at SS / 457.1 ps at SS (1,081 of 24,980 pins over, SRAM clock pins the worst) | `make clock-slew` on the routed layouts, sign-off | met (tile), open (top) |
+| Top setup and hold | no negative slack | -146.2 ps setup at SS (TNS -17.1 ns, 626 endpoints), -17.5 ps hold at FF (13 endpoints), on the current flow's layout routed for seven passes (commit `ce4adb1`); first routed layout: -228.2 ps and -26.7 ps (commit `8ca5cca`) | top sign-off run, `runs/top_route.rst` | open |
+| Top routing | no overflow, no violation | 1,291 violations after seven detailed passes, at the collector corners; sign-off: routing 34 of 38 items, DRC 7 of 10 judged items and LVS (83 shorts) fail (commit `ce4adb1`); first routed layout: 34,841 violations, 1,384 shorts (commit `8ca5cca`) | top sign-off run, `runs/top_route.rst` | open |
+| Top slew, capacitance and clock checks | within the limits | 1,237 pins over 320 ps slew at SS (worst 707 ps), clock-path slew 76.0 ps at TT (19 pins); capacitance and port-register skew pass (commit `ce4adb1`) | top sign-off run | open |
+| Flat timing across the hierarchy | no negative slack | func setup -290.1 ps at SS, hold -39.8 ps at FF (first routed layout, commit `48475c8`; not yet run on the current layout) | `make flat-timing` | open |
+| Clock-path slew, tile / top | at most 60 ps | 52.0 ps at SS / 457.1 ps at SS (1,081 of 24,980 pins over, SRAM clock pins the worst; first routed layout, not yet run on the current one) | `make clock-slew` on the routed layouts, sign-off | met (tile), open (top) |
 | SLVT share, tile / top | at most 25% | 0.7% / 3.6% (routed) | `make check-cell-mix` | met |
 | Gated flops, tile / top | at least 90% | 99.0% / 98.0% (routed) | `make check-cell-mix` | met |
-| Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 2.98% / 3.16% | tile sign-off run; top run of power, ir and parasitics at commit `48475c8`; `make ir-sum` | open |
+| Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 1.84% / 2.03% (first routed layout: 2.98% and 3.16%) | tile sign-off run; top sign-off run at commit `ce4adb1`; `checks/ir_sum.py` on both runs' reports | met |
 | Power at TT, full load, tile / whole unit | no limit set | 10.54 mW / 212.7 mW | tile sign-off run, top run of power at commit `48475c8` | recorded |
 | Idle and partial-load power | at most 15% and 40% of full load | 10.8% and 32.3% of 193.0 mW, on the routed netlists of the first routed layout (commit `48475c8`) | `make power-shares` | met on that layout |
 | Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists | `make scan-shift` | met |
@@ -123,27 +133,23 @@ were byte-identical before and after.
 
 The pending list is `signoff/pending`. In short:
 
-- The top's first layout reaches GDS with its detailed route unfinished.
-  The router left 71,420, 36,858 and 34,841 violations after its first
-  three passes, nearly all at the west end, and the flow stopped it there.
-  Its whole sign-off run fails on routing, DRC, LVS (router shorts), slew
-  (2,983 pins), clock-path slew, port-register skew and parasitics on eight
-  nets. Setup misses by 228.2 ps at SS and hold by 26.7 ps at FF.
-- On the wider west region the detailed route left 41,459, 13,372 and
-  11,050 violations after three passes, and the two stack channels, where
-  the banks' pin edges faced each other, kept 98% of theirs. The banks now
-  face west. The current flow's global-route stage reads -39.3 ps setup
-  (81 endpoints, the north stack banks' write data the worst), -3.5 ps hold
-  and no overflow. Its detailed route left 9,460 violations after three
-  passes (11,050 before), the channel that holds the second bank's pins
-  still the densest and the slowest to clear; its end, ECO and sign-off
-  are the next steps. The collector fences' corners, where the
-  collectors' wires turn north between the stack bank and the first tile,
-  hold as many (2,036) as the stack channels (2,045). Holding back tracks
-  there by the global router's region adjustments is not usable: the
-  router's capacities wrap (GRT-0113, GRT-0114). A wider corridor between
-  the stack banks and the first tile, and a wider stack channel, are the
-  next floorplan candidates.
+- The top's current layout reaches GDS with its detailed route stopped
+  after seven passes (39,966, 11,997, 9,460, 2,482, 1,630, 1,474 and 1,291
+  violations). From the fourth pass on, three quarters of what was left sat
+  at the two collector corners at the first tile column, where the
+  collectors' wires turn north through the 19 um corridor between the east
+  stack bank and the tile. Its whole sign-off run fails there on routing,
+  DRC and LVS (83 shorts), and on setup (-146.2 ps, the first tiles'
+  results into the collectors' arrival registers), hold (-17.5 ps at FF,
+  13 endpoints), slew (1,237 pins, the dispatcher's hit-data bus the
+  worst at 707 ps) and clock-path slew (76.0 ps at TT, 19 pins).
+- A floorplan with that corridor twice as wide (tiles 19.44 um further
+  east) reads TNS -0.26 ns and -4.2 ps hold after its global-route stage,
+  with two endpoints, the first north tile into the north collector, at
+  -104.2 and -64.0 ps. It is not yet routed.
+- Holding back tracks at the corners by the global router's region
+  adjustments is not usable: the router's capacities wrap (GRT-0113,
+  GRT-0114).
 - A second detailed route on a routed top database stops in its first
   pass with DRT-1231 (a pin with no access point), with or without
   `-no_pin_access`, so the top's detailed route must run in one session.
@@ -151,18 +157,15 @@ The pending list is `signoff/pending`. In short:
   are not part of the leaf balance. After the global-route stage with the
   clock buffers kept they arrive 30 to 124 ps after the registers' median
   (`stack2` the latest), and the stack banks have little slack on either
-  side.
-- The top's static drop is 2.98% against its 2.0%, worst between the ray
-  SRAMs at the west end, so the sum with the tile is 3.16% against 3%.
-  OpenROAD's grid analysis puts the cause at the rows' ends in the SRAM
-  channels, which one M5 strap each feeds, and reads a 43% smaller worst
-  drop with M5 straps at 5.4 um pitch. Built that way, the top's
-  global-route stage read -57.6 ps setup, TNS -16.0 ns and -19.5 ps hold,
-  against -39.3 ps, -0.8 ns and -3.5 ps, so the flow keeps 10.8 um. Straps
-  added only at the channels' row ends are the next candidate.
-  Flat timing and the top's clock-path slew fail with the route; scan
-  shift, the cell mix and the power shares (idle 10.8%, partial 32.3%)
-  pass on the routed netlists.
+  side. The hold misses on the routed layout are into the `hit` SRAM's
+  write data.
+- The top's static drop passes on the current layout (1.84%), and summed
+  with the tile's it is 2.03% against 3%. M5 straps at 5.4 um, which
+  OpenROAD's grid analysis had put forward for the older layout, cost the
+  global-route stage 18 ps of setup and 15 ns of TNS, and are not taken.
+  Flat timing and the own clock-slew check have not been run on the
+  current layout; scan shift, the cell mix and the power shares (idle
+  10.8%, partial 32.3%) passed on the first routed layout's netlists.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The command's check, run again with its
   version 1.6d at commits `bc1c9dc` and `d1de7cf`, gives the same.
@@ -217,7 +220,7 @@ Other targets:
 | `make top-spine` | The top through its bus drops after placement |
 | `make top-groute`, `make top-route` | The top through its global route and repairs, and through its detailed route and fill |
 | `make cases` | Regenerate `tests/cases/` from the model |
-| `make pictures` | The layout pictures in `runs/` |
+| `make pictures` | The layout pictures in `runs/`, and the top's detailed-route violations over its placement |
 | `make check-cell-mix` | SLVT share and gated flops of both routed levels |
 | `make check-four-state` | No control output unknown after reset, in Icarus (about 15 minutes) |
 | `make scan-shift`, `make power-shares` | Gate-level scan shift through every chain, and idle and partial-load power shares |
