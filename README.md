@@ -46,7 +46,8 @@ GDS (commit `ce4adb1`, route stopped by hand after seven passes,
 pass. A second detailed route on a routed top database stops with DRT-1231
 in its first pass, so a top route cannot be carried over a session's end.
 A floorplan with that corridor twice as wide is built to its global
-route (branch commit `3f3d5b6`), not yet routed.
+route (the flow of commit `42a4d9d` with `west_width` 213.84 um and
+`sram_gap` 38.88 um, `runs/top_route.rst`), not yet routed.
 
 ![Detailed-route violations after seven passes (red) over the placed top of commit ce4adb1, drawn by flow/scripts/drc_map.py: the two collector corners at the first tile column hold nearly all](runs/drc_map_top.png)
 
