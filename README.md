@@ -68,7 +68,9 @@ and detailed-route stages run by `make top-route` at commit `ccd2945`
 (stopped in the detailed route's second pass). The top's routed figures
 are from the current flow's layout (`make top-gds` at commit `ce4adb1`,
 the route stopped by hand after seven passes and its last pass's database
-filled by the route stage's steps) and the command's whole run on it with
+filled by the route stage's steps; `make` at that commit routes on past
+seven passes, so it does not rebuild this exact layout) and the command's
+whole run on it with
 `--record` at commit `ce4adb1` (log `build/logs/signoff_top_s10.log`); the
 first routed layout's figures are from commits `117735a` and `8ca5cca`
 (log `build/logs/signoff_top_s8.log`, `runs/top_route.rst`). The current flow's global-route figures are from
