@@ -28,11 +28,17 @@ set channel_width 8.64
 # ports and the first SRAM and 12 um channels between facing SRAM pin edges, the
 # cells there filled 85 to 100% of the rows and the detailed router left nearly all
 # of its violations in them. The ports now get about 40 um and each channel 24 um.
-set west_width 194.4
+# The collector fences' wires turn north between the east stack bank and the first
+# tile column. With 19 um there, that corner held 1,864 of the 2,482 violations
+# left after the fourth detailed pass. The tiles stand 19.44 um further east and
+# the gap beside the east SRAMs is doubled, which doubles the corridor and the
+# spine's mouth; the gap between the SRAM pairs doubles too, so the first pair
+# moves 19.44 um west and the ports get about 21 um.
+set west_width 213.84
 set east_width 10.8
 set tile_rows {0 {north R0} 1 {south MX}}
 set tile_name_pattern {g_row\[(\d+)\]\.g_tile\[(\d+)\]\.tile}
-set sram_gap 19.44
+set sram_gap 38.88
 set sram_channel 24.192
 set spine_srams {ray0 MY ray1 R0 ray2 MY hit R0}
 # Both stack banks of a half face west. Facing each other across one channel, their
