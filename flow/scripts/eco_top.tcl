@@ -1,34 +1,23 @@
-# Top ECO: the shared ECO stage, run only on a layout that the detailed router left clean
-# The shared stage ends in a detailed route over every net that its repair touched,
-# and on a layout with violations left that route starts again over the whole top,
-# which took more than a session. While the router's violation report lists any, the
-# routed database is passed on unchanged, the miss stands in the report, and the
-# timing is read at the final stage on the extracted layout.
+# Top ECO: net, setup and hold repair on the extracted routed layout
+# The stage runs in parts, each an OpenROAD session of its own (ECO_TOP_PART):
+#   extract  reads the routed database and writes its extracted parasitics. It is a
+#            session of its own because extraction drops the router's patches from
+#            the database in memory, so nothing is written from that session.
+#   repair   reads the routed database and those parasitics, repairs slew and
+#            capacitance, setup and hold, legalises the new and resized cells with
+#            every other cell locked, takes the wires off each net that it touched,
+#            and ends the incremental global route (eco_placed.odb).
+#   route    routes the touched nets again, fills and writes eco_routed.odb.
+# The part without a name drives them and names the nets and instances (below).
+# A detailed route on a routed top once stopped in its first pass with DRT-1231 (a
+# pin without an access point) on a net that no repair had touched. The driver then
+# takes that pin's net's wires off too and routes again, up to eight times; a route
+# that stops for any other reason fails the stage.
+# The repair runs only on a layout that the detailed router left clean: on one with
+# violations left, the routed database is passed on unchanged, the miss stands in
+# the router's report, and the timing is read at the final stage.
 set out $::env(OUT_DIR)
-
-set report $out/route_drc.rpt
-if {![file exists $report]} {
-  puts "ERROR: the detailed router's violation report $report is missing"
-  exit 1
-}
-set violations 0
-set fh [open $report]
-while {[gets $fh line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-}
-close $fh
-
-# The shared stage runs in a session of its own, since it ends the session itself.
-if {$violations == 0} {
-  exec openroad -no_init -exit $::env(FLOW_DIR)/scripts/eco.tcl >@ stdout 2>@ stderr
-  read_db $out/eco.odb
-} else {
-  puts "ECO: the detailed route left $violations violations (report $report);\
-        no repair, routed layout passed on unchanged"
-  read_db $out/route.odb
-}
+set part [expr {[info exists ::env(ECO_TOP_PART)] ? $::env(ECO_TOP_PART) : ""}]
 
 # names
 # The clock trunk named each repeater's output net after the repeater. Verilog gives
@@ -45,29 +34,268 @@ proc unique_name {block kind name} {
   return $candidate
 }
 
-set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(.*[^\\])\[(\d+)\](.+)$} [$inst getName] -> head index tail]} {
-    $inst rename [unique_name $block inst ${head}_${index}$tail]
+proc rename_objects {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(.*[^\\])\[(\d+)\](.+)$} [$inst getName] -> head index tail]} {
+      $inst rename [unique_name $block inst ${head}_${index}$tail]
+      incr renamed
+    }
+  }
+  set instances {}
+  foreach inst [$block getInsts] {
+    dict set instances [$inst getName] 1
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp {^(.*[^\\])\[(\d+)\](.+)$} $name -> head index tail]} {
+      set name ${head}_${index}$tail
+    } elseif {![dict exists $instances $name]} {
+      continue
+    } else {
+      set name ${name}_net
+    }
+    $net rename [unique_name $block net $name]
     incr renamed
   }
+  return $renamed
 }
-set instances {}
-foreach inst [$block getInsts] {
-  dict set instances [$inst getName] 1
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[regexp {^(.*[^\\])\[(\d+)\](.+)$} $name -> head index tail]} {
-    set name ${head}_${index}$tail
-  } elseif {![dict exists $instances $name]} {
-    continue
-  } else {
-    set name ${name}_net
+
+proc place_fillers {} {
+  # Each gap takes a filler of its neighbours' threshold flavour, so all three are offered.
+  set fillers {}
+  foreach vt $::place_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$::vt_tag($vt)
+    }
   }
-  $net rename [unique_name $block net $name]
-  incr renamed
+  filler_placement $fillers
+  global_connect
+  check_placement
 }
-puts "ECO: $renamed nets and instances renamed"
+
+proc timing_setup {} {
+  apply_dont_use
+  set ::clock_tree_built 1
+  read_checked_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  set_parasitic_estimates
+  set_routing_layers -signal M2-$::top_signal_layer -clock M4-$::top_signal_layer
+}
+
+proc slew_violators {file} {
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $file
+  set count 0
+  set fh [open $file]
+  while {[gets $fh line] >= 0} {
+    if {[string match "*(VIOLATED)*" $line]} { incr count }
+  }
+  close $fh
+  return $count
+}
+
+if {$part eq "extract"} {
+  source $::env(FLOW_DIR)/scripts/setup.tcl
+  source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
+  read_db $out/route.odb
+  # The names are made unique first: the parasitics of nets that share a name with
+  # an instance (the clock trunk's) did not read back, and the layout read 170 ps
+  # worse at hold than the final stage read it.
+  puts "ECO: [rename_objects] nets and instances renamed"
+  write_db $out/eco_named.odb
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out/eco_routed.spef
+  exit
+}
+
+if {$part eq "repair"} {
+  source $::env(FLOW_DIR)/scripts/setup.tcl
+  source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
+  read_db $out/eco_named.odb
+  timing_setup
+  # Every timing corner reads the kit's one extraction corner, as the final stage does.
+  foreach corner $corners {
+    read_spef -corner $corner $out/eco_routed.spef
+  }
+  set block [ord::get_db_block]
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [slew_violators $out/eco_checks_before.txt]
+  puts [format "ECO routed: setup %.1f ps, hold %.1f ps, %d slew and capacitance pins" \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew]
+  if {$setup >= 0 && $hold >= 0 && $slew == 0} {
+    puts "ECO: no miss, routed layout passed on unchanged"
+    close [open $out/eco_unchanged w]
+    exit
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  # The top's long buses left the global-route stage's net repair, on wire estimates,
+  # with 1,237 pins over the slew limit at the slow corner after the route (the
+  # dispatcher's hit-data bus the worst, at 707 ps): they are repaired here on the
+  # extracted wires. The clock tree's buffers stay do-not-touch, as the global-route
+  # stage marked them. Setup repair keeps every repeater, so it cannot undo net repair.
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+  # The last routed layout lost 14 ps of hold between the global route and sign-off
+  # (-3.5 ps against -17.5 ps at the fast corner); the extracted wires leave less to
+  # lose, so the margin here is smaller than the earlier stages' 10 ps.
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  puts [format "ECO repaired, on the extracted wires and estimates for new nets: setup %.1f ps,\
+    hold %.1f ps, %d slew and capacitance pins" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [slew_violators $out/eco_checks_after.txt]]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      incr changed
+    }
+  }
+  puts "ECO: $changed cells new or resized"
+  if {!$changed} {
+    puts "ECO: repair changed no cell, routed layout passed on unchanged"
+    close [open $out/eco_unchanged w]
+    exit
+  }
+  # Every cell but the new and resized ones is locked while those are legalised.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr touched
+  }
+  puts "ECO: $touched cells added, resized or moved"
+  # The incremental route leaves an overflow of one or two tracks beside the new
+  # cells, which the detailed router resolves.
+  global_route -end_incremental -allow_congestion -verbose
+  write_db $out/eco_placed.odb
+  exit
+}
+
+if {$part eq "route"} {
+  source $::env(FLOW_DIR)/scripts/setup.tcl
+  source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
+  read_db $out/eco_placed.odb
+  set block [ord::get_db_block]
+  if {[file exists $out/eco_pins.txt]} {
+    set fh [open $out/eco_pins.txt]
+    while {[gets $fh pin] >= 0} {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        puts "ERROR: no instance for the pin $pin that the router named"
+        exit 1
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "ERROR: no net on the pin $pin that the router named"
+        exit 1
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "ECO: wires of [$net getName] taken off for the router's pin $pin"
+      }
+    }
+    close $fh
+  }
+  # The ECO route runs alone on the machine, as the detailed route does.
+  set_thread_count 14
+  detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+  place_fillers
+  write_db $out/eco_routed.odb
+  exit
+}
+
+set report $out/route_drc.rpt
+if {![file exists $report]} {
+  puts "ERROR: the detailed router's violation report $report is missing"
+  exit 1
+}
+set violations 0
+set fh [open $report]
+while {[gets $fh line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $fh
+
+proc run_part {name log} {
+  set ::env(ECO_TOP_PART) $name
+  set failed [catch {exec openroad -no_init -exit $::env(FLOW_DIR)/scripts/eco_top.tcl > $log 2>@1}]
+  unset ::env(ECO_TOP_PART)
+  return $failed
+}
+
+if {$violations == 0} {
+  file delete -force $out/eco_unchanged $out/eco_pins.txt $out/eco_named.odb $out/eco_placed.odb \
+    $out/eco_routed.odb
+  foreach name {extract repair} {
+    if {[run_part $name $out/eco_$name.log]} {
+      puts "ERROR: the ECO's $name part failed (log $out/eco_$name.log)"
+      exit 1
+    }
+  }
+  if {[file exists $out/eco_unchanged]} {
+    read_db $out/route.odb
+  } else {
+    set routed 0
+    for {set attempt 1} {$attempt <= 8 && !$routed} {incr attempt} {
+      set log $out/eco_route_$attempt.log
+      if {![run_part route $log]} {
+        set routed 1
+        break
+      }
+      set fh [open $log]
+      set text [read $fh]
+      close $fh
+      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        puts "ERROR: the ECO's detailed route failed without DRT-1231 (log $log)"
+        exit 1
+      }
+      puts "ECO: route attempt $attempt stopped with DRT-1231 on $pin"
+      set fh [open $out/eco_pins.txt a]
+      puts $fh $pin
+      close $fh
+    }
+    if {!$routed} {
+      puts "ERROR: the ECO's detailed route stopped with DRT-1231 eight times"
+      exit 1
+    }
+    read_db $out/eco_routed.odb
+  }
+} else {
+  puts "ECO: the detailed route left $violations violations (report $report);\
+        no repair, routed layout passed on unchanged"
+  read_db $out/route.odb
+}
+
+puts "ECO: [rename_objects] nets and instances renamed"
 write_db $out/eco.odb
