@@ -75,4 +75,9 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 62   top, seventh pass         final        -146.2     -16,467    -17.5  \-        1,291   extracted      top_route.rst
 63   top, corridor 38.9 um     global rte   -104.2     -263       -4.2   0         \-      2 worst ends   top_route.rst
 64   top, seventh pass         sign-off     -146 (SO)  -17,050    -17.5  \-        fail    20 passed      top_route.rst
+65   top, corridor 38.9 um     detail rte   \-         \-         \-     \-        1,232   8 passes       top_route.rst
+66   top, eighth pass          final        -113.9     -10,106    -7.6   \-        1,232   extracted      top_route.rst
+67   top, eighth pass          flat STA     -118.3     -10,479    -23.0  \-        \-      SS, func       top_route.rst
+68   top, ECO repair probe     ECO          -49.2      \-         -11.1  \-        \-      193 slew pins  top_route.rst
+69   top, corner ECO probe     detail rte   \-         \-         \-     \-        5,940   stopped        top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

@@ -9,47 +9,54 @@ each with a node engine and a watertight triangle engine on one FP32 fused
 multiply-add. It is built in ASAP7 for 800 MHz with our own Yosys and
 OpenROAD flow.
 
-![Placed top level of the current flow (commit 5fd93e6, make pictures): two rows of six tiles along the spine, SRAMs in the widened west region, both stack banks of each half facing west](runs/layout_top.png)
+![Placed top level of the current flow (commit 8ab3a90, drawn by flow/scripts/picture.py as make pictures does): two rows of six tiles along the spine, SRAMs in the west region, both stack banks of each half facing west, the collectors' corridor 38.9 um wide](runs/layout_top.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built by `make` to GDS and its whole `signoff run` ends in
-**SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top's current
-layout reaches GDS with its detailed route stopped after seven passes and
-1,291 violations left, and its whole `signoff run --record` (commit
-`ce4adb1`, log `build/logs/signoff_top_s10.log`) ends in **SIGNOFF FAIL**
-with 20 checks passed. Setup misses by 146.2 ps at SS and hold by 17.5 ps
-at FF; routing (34 of 38 rule items), DRC (7 of 10 judged deck items) and
-LVS (83 shorts) fail at the two collector corners where the route
-stalled; 1,237 pins are over the slew limit and 19 clock pins over the
-clock-slew limit. The static drop now passes (1.84%, and 2.03% summed with
-the tile). The ir and record checks fail only on pending rows that no
-miss stands behind any more (removed since), and levels fails because the
-run was made in a second checkout with no run of the tile in its build
-folder. The earlier floorplan's first whole run (commit `8ca5cca`) ended
-in SIGNOFF FAIL with 18 checks passed.
+**SIGNOFF PASS** (26 checks passed, at commit `e696f46`). The top's last
+whole `signoff run --record` (commit `ce4adb1`, log
+`build/logs/signoff_top_s10.log`) was made on the flow before the
+collectors' corridor was widened, with its detailed route stopped after
+seven passes and 1,291 violations left, and ended in **SIGNOFF FAIL** with
+20 checks passed. Setup missed by 146.2 ps at SS and hold by 17.5 ps at
+FF; routing (34 of 38 rule items), DRC (7 of 10 judged deck items) and
+LVS (83 shorts) failed at the two collector corners where the route
+stalled; 1,237 pins were over the slew limit and 19 clock pins over the
+clock-slew limit. The static drop passed (1.84%, and 2.03% summed with the
+tile). The ir and record checks failed only on pending rows that no miss
+stood behind any more (removed since), and levels failed because the run
+was made in a second checkout with no run of the tile in its build folder.
 
-The flow has changed since. The west region is wider (commit `25aea16`),
-the global-route stage keeps the clock tree's buffers from setup repair,
-which had swapped the first tap's trunk and delay line to SLVT and left
-4,000 registers up to 100 ps early (commit `bb17b12`), and both stack banks
-of each half face west instead of each other (commit `5fd93e6`). On that
-flow the top's global-route stage reads -39.3 ps setup, TNS -0.8 ns and
--3.5 ps hold with no overflow, against -127.1 ps, -85.2 ns and -29.5 ps
-before the clock change. Its detailed route left 39,966, 11,997, 9,460,
-2,482, 1,630, 1,474 and 1,291 violations after its first seven passes, and
-by then nearly all of them sat at the two collector fences' corners at the
-first tile column, where the collectors' wires turn north through a 19 um
-corridor between the stack bank and the tile (`runs/drc_map_top.png`). It
-was stopped there, and that layout went through fill, the final stage and
-GDS (commit `ce4adb1`, route stopped by hand after seven passes,
-`runs/top_route.rst`). The route stage now writes a database after each
-pass. A second detailed route on a routed top database stops with DRT-1231
-in its first pass, so a top route cannot be carried over a session's end.
-A floorplan with that corridor twice as wide is built to its global
-route (the flow of commit `42a4d9d` with `west_width` 213.84 um and
-`sram_gap` 38.88 um, `runs/top_route.rst`), not yet routed.
+The current flow (commit `8ab3a90`) stands the tiles 19.44 um further
+east, which doubles the corridor between the east stack bank and the first
+tile column to 38.9 um (commit `fd9a57a`). Its detailed route left 38,515,
+9,919, 8,032, 1,870, 1,335, 1,297, 1,270 and 1,232 violations after eight
+passes, against 39,966 to 1,291 after seven on the narrow corridor, and it
+was stopped there: 1,231 of the 1,232 lie in two boxes 9 um wide west of
+the first tile column's corners, where the collector fences meet the
+tiles (`runs/drc_map_top.png`). The corridor's width is therefore not what
+limits the route. At that corner the fence holds its registers in its top
+5 um and the logic that drives them stands against the fence's edge
+outside it, 61 to 93% of each 4 um bin. That layout, filled by hand with
+the route stage's own fill steps, went through the ECO stage (passed on),
+the final stage (setup -113.9 ps at SS, TNS -10.1 ns, hold -7.6 ps) and
+GDS; it has had no whole `signoff run`. `make` at this commit would route
+on past the eighth pass, so it does not rebuild this exact layout
+(`runs/top_route.rst`).
 
-![Detailed-route violations after seven passes (red) over the placed top of commit ce4adb1, drawn by flow/scripts/drc_map.py: the two collector corners at the first tile column hold nearly all](runs/drc_map_top.png)
+The top's ECO stage now repairs slew, capacitance, setup and hold on the
+extracted layout and routes the touched nets again, still only on a clean
+route. Its repair, run on the narrow corridor's layout, took setup from
+-146.2 to -49.2 ps (estimated) and the slew and capacitance misses from
+1,246 to 193. A detailed route on a routed top no longer stopped at once
+with DRT-1231 once the fillers were removed, but with the corner cells
+moved and 1,637 nets taken up its first pass worked over the whole die at
+the pace of a first route, so an ECO's route is likely to cost about as
+much as the route itself. Placement blockages at the two corners, kept
+from the spine stage through the global route, are on trial and not in the
+flow.
+
+![Detailed-route violations after eight passes (red) over the placed top of commit 8ab3a90, drawn by flow/scripts/drc_map.py: all but one sit at the first tile column's two corners](runs/drc_map_top.png)
 
 ## Targets
 
@@ -66,13 +73,16 @@ parasitics (`runs/top_clock.rst`), and from its routing stage run by
 `cbe93c4` (stopped as detailed routing began), and from its global-route
 and detailed-route stages run by `make top-route` at commit `ccd2945`
 (stopped in the detailed route's second pass). The top's routed figures
-are from the current flow's layout (`make top-gds` at commit `ce4adb1`,
+are from the narrow corridor's layout (`make top-gds` at commit `ce4adb1`,
 the route stopped by hand after seven passes and its last pass's database
 filled by the route stage's steps; `make` at that commit routes on past
 seven passes, so it does not rebuild this exact layout) and the command's
-whole run on it with
-`--record` at commit `ce4adb1` (log `build/logs/signoff_top_s10.log`); the
-first routed layout's figures are from commits `117735a` and `8ca5cca`
+whole run on it with `--record` at commit `ce4adb1` (log
+`build/logs/signoff_top_s10.log`), and from the current flow's layout,
+built the same way at commit `8ab3a90` with its route stopped after eight
+passes, through its final stage, `make flat-timing` and `make clock-slew`
+(logs `build/logs/flat_timing_s11.log` and `build/logs/clock_slew_s11.log`);
+the first routed layout's figures are from commits `117735a` and `8ca5cca`
 (log `build/logs/signoff_top_s8.log`, `runs/top_route.rst`). The current flow's global-route figures are from
 `make top-groute` on the flow of commit `5fd93e6`, run from synthesis, the
 M5 strap trial from `make top-groute` on commit `5b0fd6a` with the M5
@@ -92,11 +102,11 @@ passed, 0 failed, the triangle latency open, 1,370 s). Runs are named in
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
-| Top setup and hold | no negative slack | -146.2 ps setup at SS (TNS -17.1 ns, 626 endpoints), -17.5 ps hold at FF (13 endpoints), on the current flow's layout routed for seven passes (commit `ce4adb1`); first routed layout: -228.2 ps and -26.7 ps (commit `8ca5cca`) | top sign-off run, `runs/top_route.rst` | open |
-| Top routing | no overflow, no violation | 1,291 violations after seven detailed passes, at the collector corners; sign-off: routing 34 of 38 items, DRC 7 of 10 judged items and LVS (83 shorts) fail (commit `ce4adb1`); first routed layout: 34,841 violations, 1,384 shorts (commit `8ca5cca`) | top sign-off run, `runs/top_route.rst` | open |
+| Top setup and hold | no negative slack | sign-off: -146.2 ps setup at SS (TNS -17.1 ns, 626 endpoints), -17.5 ps hold at FF (13 endpoints), on the narrow corridor's layout routed for seven passes (commit `ce4adb1`); final stage on the current flow's eighth pass: -113.9 ps setup (TNS -10.1 ns), -7.6 ps hold (commit `8ab3a90`) | top sign-off run, final stage, `runs/top_route.rst` | open |
+| Top routing | no overflow, no violation | current flow: 1,232 violations after eight detailed passes, all but one at the first tile column's corners (commit `8ab3a90`); narrow corridor: 1,291 after seven, and in sign-off routing 34 of 38 items, DRC 7 of 10 judged items and LVS (83 shorts) fail (commit `ce4adb1`) | top sign-off run, `runs/top_route.rst` | open |
 | Top slew, capacitance and clock checks | within the limits | 1,237 pins over 320 ps slew at SS (worst 707 ps), clock-path slew 76.0 ps at TT (19 pins); capacitance and port-register skew pass (commit `ce4adb1`) | top sign-off run | open |
-| Flat timing across the hierarchy | no negative slack | func setup -290.1 ps at SS, hold -39.8 ps at FF (first routed layout, commit `48475c8`; not yet run on the current layout) | `make flat-timing` | open |
-| Clock-path slew, tile / top | at most 60 ps | 52.0 ps at SS / 457.1 ps at SS (1,081 of 24,980 pins over, SRAM clock pins the worst; first routed layout, not yet run on the current one) | `make clock-slew` on the routed layouts, sign-off | met (tile), open (top) |
+| Flat timing across the hierarchy | no negative slack | func setup -118.3 ps at SS (TNS -10.5 ns), hold -23.0 ps at SS and -7.6 ps at FF; shift hold -12.3 ps at FF (current flow's eighth pass, commit `8ab3a90`) | `make flat-timing` | open |
+| Clock-path slew, tile / top | at most 60 ps | 52.0 ps at SS / 209.4 ps at SS (315 of 25,032 pins over, the trunk's second repeater input the worst; current flow's eighth pass, commit `8ab3a90`) | `make clock-slew` on the routed layouts, sign-off | met (tile), open (top) |
 | SLVT share, tile / top | at most 25% | 0.7% / 3.6% (routed) | `make check-cell-mix` | met |
 | Gated flops, tile / top | at least 90% | 99.0% / 98.0% (routed) | `make check-cell-mix` | met |
 | Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 1.84% / 2.03% (first routed layout: 2.98% and 3.16%) | tile sign-off run; top sign-off run at commit `ce4adb1`; `checks/ir_sum.py` on both runs' reports | met |
@@ -136,42 +146,51 @@ were byte-identical before and after.
 
 The pending list is `signoff/pending`. In short:
 
-- The top's current layout reaches GDS with its detailed route stopped
-  after seven passes (39,966, 11,997, 9,460, 2,482, 1,630, 1,474 and 1,291
-  violations). From the fourth pass on, three quarters of what was left sat
-  at the two collector corners at the first tile column, where the
-  collectors' wires turn north through the 19 um corridor between the east
-  stack bank and the tile. Its whole sign-off run fails there on routing,
-  DRC and LVS (83 shorts), and on setup (-146.2 ps, the first tiles'
-  results into the collectors' arrival registers), hold (-17.5 ps at FF,
-  13 endpoints), slew (1,237 pins, the dispatcher's hit-data bus the
-  worst at 707 ps) and clock-path slew (76.0 ps at TT, 19 pins).
-- A floorplan with that corridor twice as wide (tiles 19.44 um further
-  east) reads TNS -0.26 ns and -4.2 ps hold after its global-route stage,
-  with two endpoints, the first north tile into the north collector, at
-  -104.2 and -64.0 ps. It is not yet routed.
+- The top's detailed route stalls at the first tile column's two corners,
+  where the collector fences meet the tiles: 1,232 violations after eight
+  passes on the current flow, all but one in two boxes 9 um wide there.
+  Doubling the corridor beside them did not move them. The last whole
+  sign-off run (narrow corridor, commit `ce4adb1`) fails there on
+  routing, DRC and LVS (83 shorts), and on setup (-146.2 ps, the first
+  tiles' results into the collectors' arrival registers), hold (-17.5 ps
+  at FF, 13 endpoints), slew (1,237 pins, the dispatcher's hit-data bus the
+  worst at 707 ps) and clock-path slew (76.0 ps at TT, 19 pins). The
+  current flow's layout has had no whole sign-off run.
+- At the corners the placer packs the collector registers into the
+  fence's top 5 um and the logic that drives them against the fence's edge
+  outside it. Placement blockages there, from the spine stage through the
+  global route, are on trial and not yet routed.
 - Holding back tracks at the corners by the global router's region
   adjustments is not usable: the router's capacities wrap (GRT-0113,
   GRT-0114).
-- A second detailed route on a routed top database stops in its first
-  pass with DRT-1231 (a pin with no access point), with or without
-  `-no_pin_access`, so the top's detailed route must run in one session.
+- A detailed route on the eighth pass's layout, with the corner cells
+  moved and 1,637 nets taken up, worked over the whole die in its first
+  pass at the pace of a first route (half of it in 17 minutes), so an
+  ECO's route on the top is likely to cost about as much as the route.
+  The ECO stage's repair has been run on a routed layout, its route part
+  not yet.
+- The first tile's results into each collector's arrival registers are the
+  worst setup paths on the wider corridor (-113.9 ps at the final stage).
+  The top's clock-path slew fails on the routed layout at the trunk's
+  repeaters and tap leaf buffers (209.4 ps at SS, 315 pins).
 - The SRAM clock pins hang on the nearest register leaf after the tree and
   are not part of the leaf balance. After the global-route stage with the
   clock buffers kept they arrive 30 to 124 ps after the registers' median
   (`stack2` the latest), and the stack banks have little slack on either
-  side. The hold misses on the routed layout are into the `hit` SRAM's
-  write data.
-- The top's static drop passes on the current layout (1.84%), and summed
+  side. The hold misses on the narrow corridor's routed layout are into
+  the `hit` SRAM's write data, and the worst on the current one into the
+  `stack1` SRAM.
+- The top's static drop passes on the narrow corridor's layout (1.84%), and summed
   with the tile's it is 2.03% against 3%. M5 straps at 5.4 um, which
   OpenROAD's grid analysis had put forward for the older layout, cost the
   global-route stage 18 ps of setup and 15 ns of TNS, and are not taken.
-  Flat timing and the own clock-slew check have not been run on the
-  current layout; scan shift, the cell mix and the power shares (idle
-  10.8%, partial 32.3%) passed on the first routed layout's netlists.
+  Scan shift, the cell mix and the power shares (idle 10.8%, partial
+  32.3%) passed on the first routed layout's netlists and have not been
+  run on the current one.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The command's check, run again with its
-  version 1.6d at commits `bc1c9dc` and `d1de7cf`, gives the same.
+  version 1.6d at commits `bc1c9dc`, `d1de7cf` and `8ab3a90`, gives the
+  same.
 - The triangle latency is 65 cycles against 60. Three schedules on the one
   multiply-add were tried and none reaches 60 (`runs/tri_latency.rst`).
 - `make signoff` has not been run from a clean checkout.
