@@ -7,6 +7,13 @@
 set placed_db spine.odb
 set drop_pattern work_*
 set strip_patterns {node_* tri_*}
+# Collector corner pockets (spine stage): width west of the first tile column's row
+# ends, and depth into the collector's strip and along the tile's side. The eighth
+# detailed pass left its violations within 9 um west of the tile, from 14 um into the
+# strip to 2 um along the tile.
+set pocket_width 12.0
+set pocket_inside 14.0
+set pocket_beside 6.0
 set drop_edge_gap 2.0
 set drop_middle_gap 1.0
 

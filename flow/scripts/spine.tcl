@@ -134,6 +134,73 @@ foreach iterm $strip_pins {
 }
 puts "strip drops: [llength $strip_pins] buffers"
 
+# collector corner pockets
+# Each row's collector fence meets the first tile column at the tile's corner, and
+# every wire between the fence and the stack unit turns there. The placer packed the
+# collector registers into the fence's top 5 um (13% of the fence's area used) and the
+# logic outside it against the fence's edge, 61 to 93% of each 4 um bin at the corner,
+# and the detailed router left 1,231 of its 1,232 violations after eight passes in two
+# boxes 9 um wide beside those corners. A hard placement blockage at each corner
+# clears the cells from the place where the wires turn while this stage legalises.
+set pockets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} continue
+  if {![regexp $tile_name_pattern [string map {\\ {}} [$inst getName]] -> row column] || $column != 0} continue
+  set box [$inst getBBox]
+  # The rows stop a halo short of the tile and end in fixed end cells, which the
+  # pocket leaves 1 um clear of (228 of them failed the placement check inside it).
+  set x1 [expr {[$box xMin] - round(($macro_halo + 1.0) * $dbu)}]
+  set x0 [expr {$x1 - round($pocket_width * $dbu)}]
+  if {[$box yMin] >= $spine_middle * $dbu} {
+    set y0 [expr {[$box yMax] - round($pocket_beside * $dbu)}]
+    set y1 [expr {[$box yMax] + round($pocket_inside * $dbu)}]
+  } else {
+    set y0 [expr {[$box yMin] - round($pocket_inside * $dbu)}]
+    set y1 [expr {[$box yMin] + round($pocket_beside * $dbu)}]
+  }
+  set pocket [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  lappend pockets $pocket
+  puts [format "collector corner pocket: %.2f to %.2f um by %.2f to %.2f um" \
+    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+if {[llength $pockets] != [llength $tile_rows] / 2} {
+  puts "ERROR: [llength $pockets] collector corner pockets for [expr {[llength $tile_rows] / 2}] tile rows"
+  exit 1
+}
+# The legaliser leaves a cell where it stands inside a blockage, so each cell in a
+# pocket is first moved to the pocket's nearer edge outside it: west, or along y out
+# of the pocket, into the fence for its members and away from the fence for others.
+proc evict_pockets {block pockets} {
+  global spine_middle dbu
+  set moved_out 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+    set box [$inst getBBox]
+    foreach pocket $pockets {
+      set p [$pocket getBBox]
+      if {[$box xMax] <= [$p xMin] || [$box xMin] >= [$p xMax] || [$box yMax] <= [$p yMin] || [$box yMin] >= [$p yMax]} continue
+      set north [expr {[$p yMin] > $spine_middle * $dbu}]
+      set member [expr {[$inst getGroup] ne "NULL"}]
+      # the fence lies away from the tile: above the north pocket, below the south one
+      if {$north == $member} {
+        set y_out [$p yMax]
+      } else {
+        set y_out [expr {[$p yMin] - [$box getDY]}]
+      }
+      set west [expr {[$box xMax] - [$p xMin]}]
+      if {$west < abs($y_out - [$box yMin])} {
+        $inst setLocation [expr {[$p xMin] - [$box getDX]}] [$box yMin]
+      } else {
+        $inst setLocation [$box xMin] $y_out
+      }
+      incr moved_out
+      break
+    }
+  }
+  return $moved_out
+}
+puts "collector corner pockets: [evict_pockets $block $pockets] cells moved out"
+
 detailed_placement
 
 # repair
@@ -142,7 +209,14 @@ repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 # Buffer removal would take the drops out again.
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+puts "collector corner pockets: [evict_pockets $block $pockets] repair cells moved out"
 detailed_placement
+# The pockets go once the cells stand clear of them: the placement check counts the
+# fixed cells under a blockage as out of their rows (110 of them with the row ends
+# left clear). Later stages may place new cells at the corners again.
+foreach pocket $pockets {
+  odb::dbBlockage_destroy $pocket
+}
 optimize_mirroring
 check_placement
 
