@@ -80,4 +80,5 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 67   top, eighth pass          flat STA     -118.3     -10,479    -23.0  \-        \-      SS, func       top_route.rst
 68   top, ECO repair probe     ECO          -49.2      \-         -11.1  \-        \-      193 slew pins  top_route.rst
 69   top, corner ECO probe     detail rte   \-         \-         \-     \-        5,940   stopped        top_route.rst
+70   top, corner pockets       global rte   -30.0      -65        -2.6   0         \-      368 slew pins  top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

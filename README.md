@@ -9,7 +9,7 @@ each with a node engine and a watertight triangle engine on one FP32 fused
 multiply-add. It is built in ASAP7 for 800 MHz with our own Yosys and
 OpenROAD flow.
 
-![Placed top level of the current flow (commit 8ab3a90, drawn by flow/scripts/picture.py as make pictures does): two rows of six tiles along the spine, SRAMs in the west region, both stack banks of each half facing west, the collectors' corridor 38.9 um wide](runs/layout_top.png)
+![Placed top level of the flow of commit 8ab3a90, drawn by flow/scripts/picture.py as make pictures does): two rows of six tiles along the spine, SRAMs in the west region, both stack banks of each half facing west, the collectors' corridor 38.9 um wide](runs/layout_top.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built by `make` to GDS and its whole `signoff run` ends in
@@ -27,7 +27,7 @@ tile). The ir and record checks failed only on pending rows that no miss
 stood behind any more (removed since), and levels failed because the run
 was made in a second checkout with no run of the tile in its build folder.
 
-The current flow (commit `8ab3a90`) stands the tiles 19.44 um further
+The flow of commit `8ab3a90` stands the tiles 19.44 um further
 east, which doubles the corridor between the east stack bank and the first
 tile column to 38.9 um (commit `fd9a57a`). Its detailed route left 38,515,
 9,919, 8,032, 1,870, 1,335, 1,297, 1,270 and 1,232 violations after eight
@@ -52,9 +52,11 @@ route. Its repair, run on the narrow corridor's layout, took setup from
 with DRT-1231 once the fillers were removed, but with the corner cells
 moved and 1,637 nets taken up its first pass worked over the whole die at
 the pace of a first route, so an ECO's route is likely to cost about as
-much as the route itself. Placement blockages at the two corners, kept
-from the spine stage through the global route, are on trial and not in the
-flow.
+much as the route itself. The spine stage now clears both corners of
+cells with placement blockages while it legalises (commit `a7f366d`); on
+that placement the global-route stage reads setup -30.0 ps (TNS -0.065 ns)
+and hold -2.6 ps with no overflow, against -104.2 ps, -0.26 ns and -4.2 ps
+without. It is not yet routed.
 
 ![Detailed-route violations after eight passes (red) over the placed top of commit 8ab3a90, drawn by flow/scripts/drc_map.py: all but one sit at the first tile column's two corners](runs/drc_map_top.png)
 
@@ -78,18 +80,19 @@ the route stopped by hand after seven passes and its last pass's database
 filled by the route stage's steps; `make` at that commit routes on past
 seven passes, so it does not rebuild this exact layout) and the command's
 whole run on it with `--record` at commit `ce4adb1` (log
-`build/logs/signoff_top_s10.log`), and from the current flow's layout,
+`build/logs/signoff_top_s10.log`), and from the wider corridor's layout,
 built the same way at commit `8ab3a90` with its route stopped after eight
 passes, through its final stage, `make flat-timing` and `make clock-slew`
 (logs `build/logs/flat_timing_s11.log` and `build/logs/clock_slew_s11.log`);
 the first routed layout's figures are from commits `117735a` and `8ca5cca`
-(log `build/logs/signoff_top_s8.log`, `runs/top_route.rst`). The current flow's global-route figures are from
-`make top-groute` on the flow of commit `5fd93e6`, run from synthesis, the
-M5 strap trial from `make top-groute` on commit `5b0fd6a` with the M5
-straps at 5.4 um, and
-CI passed in a fresh clone with an empty HOME at commit `340de8b` (5
-passed, 0 failed, the triangle latency open, 1,370 s). Runs are named in
-`runs/`.
+(log `build/logs/signoff_top_s8.log`, `runs/top_route.rst`). Global-route
+figures are from `make top-groute` on the flow of commit `5fd93e6`, run
+from synthesis, the M5 strap trial from `make top-groute` on commit
+`5b0fd6a` with the M5 straps at 5.4 um, the wider corridor's from `make
+top-groute` on commit `42a4d9d` with its two settings, and the corner
+pockets' from `make top-gds` on the branch that became commit `a7f366d`.
+CI passed in a fresh clone with an empty HOME at commit `7440125` (5
+passed, 0 failed, the triangle latency open). Runs are named in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -102,10 +105,10 @@ passed, 0 failed, the triangle latency open, 1,370 s). Runs are named in
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
-| Top setup and hold | no negative slack | sign-off: -146.2 ps setup at SS (TNS -17.1 ns, 626 endpoints), -17.5 ps hold at FF (13 endpoints), on the narrow corridor's layout routed for seven passes (commit `ce4adb1`); final stage on the current flow's eighth pass: -113.9 ps setup (TNS -10.1 ns), -7.6 ps hold (commit `8ab3a90`) | top sign-off run, final stage, `runs/top_route.rst` | open |
-| Top routing | no overflow, no violation | current flow: 1,232 violations after eight detailed passes, all but one at the first tile column's corners (commit `8ab3a90`); narrow corridor: 1,291 after seven, and in sign-off routing 34 of 38 items, DRC 7 of 10 judged items and LVS (83 shorts) fail (commit `ce4adb1`) | top sign-off run, `runs/top_route.rst` | open |
+| Top setup and hold | no negative slack | sign-off: -146.2 ps setup at SS (TNS -17.1 ns, 626 endpoints), -17.5 ps hold at FF (13 endpoints), on the narrow corridor's layout routed for seven passes (commit `ce4adb1`); final stage on the wider corridor's eighth pass: -113.9 ps setup (TNS -10.1 ns), -7.6 ps hold (commit `8ab3a90`) | top sign-off run, final stage, `runs/top_route.rst` | open |
+| Top routing | no overflow, no violation | wider corridor: 1,232 violations after eight detailed passes, all but one at the first tile column's corners (commit `8ab3a90`); narrow corridor: 1,291 after seven, and in sign-off routing 34 of 38 items, DRC 7 of 10 judged items and LVS (83 shorts) fail (commit `ce4adb1`) | top sign-off run, `runs/top_route.rst` | open |
 | Top slew, capacitance and clock checks | within the limits | 1,237 pins over 320 ps slew at SS (worst 707 ps), clock-path slew 76.0 ps at TT (19 pins); capacitance and port-register skew pass (commit `ce4adb1`) | top sign-off run | open |
-| Flat timing across the hierarchy | no negative slack | func setup -118.3 ps at SS (TNS -10.5 ns), hold -23.0 ps at SS and -7.6 ps at FF; shift hold -12.3 ps at FF (current flow's eighth pass, commit `8ab3a90`) | `make flat-timing` | open |
+| Flat timing across the hierarchy | no negative slack | func setup -118.3 ps at SS (TNS -10.5 ns), hold -23.0 ps at SS and -7.6 ps at FF; shift hold -12.3 ps at FF (wider corridor's eighth pass, commit `8ab3a90`) | `make flat-timing` | open |
 | Clock-path slew, tile / top | at most 60 ps | 52.0 ps at SS / 209.4 ps at SS (315 of 25,032 pins over, the trunk's second repeater input the worst; current flow's eighth pass, commit `8ab3a90`) | `make clock-slew` on the routed layouts, sign-off | met (tile), open (top) |
 | SLVT share, tile / top | at most 25% | 0.7% / 3.6% (routed) | `make check-cell-mix` | met |
 | Gated flops, tile / top | at least 90% | 99.0% / 98.0% (routed) | `make check-cell-mix` | met |
@@ -148,18 +151,18 @@ The pending list is `signoff/pending`. In short:
 
 - The top's detailed route stalls at the first tile column's two corners,
   where the collector fences meet the tiles: 1,232 violations after eight
-  passes on the current flow, all but one in two boxes 9 um wide there.
+  passes on the wider corridor, all but one in two boxes 9 um wide there.
   Doubling the corridor beside them did not move them. The last whole
   sign-off run (narrow corridor, commit `ce4adb1`) fails there on
   routing, DRC and LVS (83 shorts), and on setup (-146.2 ps, the first
   tiles' results into the collectors' arrival registers), hold (-17.5 ps
   at FF, 13 endpoints), slew (1,237 pins, the dispatcher's hit-data bus the
   worst at 707 ps) and clock-path slew (76.0 ps at TT, 19 pins). The
-  current flow's layout has had no whole sign-off run.
+  wider corridor's layout has had no whole sign-off run.
 - At the corners the placer packs the collector registers into the
   fence's top 5 um and the logic that drives them against the fence's edge
-  outside it. Placement blockages there, from the spine stage through the
-  global route, are on trial and not yet routed.
+  outside it. The spine stage now clears the corners (commit `a7f366d`),
+  judged at the global route only; its detailed route is the next step.
 - Holding back tracks at the corners by the global router's region
   adjustments is not usable: the router's capacities wrap (GRT-0113,
   GRT-0114).
