@@ -110,13 +110,13 @@ passed, 0 failed, the triangle latency open). Runs are named in `runs/`.
 | Top slew, capacitance and clock checks | within the limits | 1,237 pins over 320 ps slew at SS (worst 707 ps), clock-path slew 76.0 ps at TT (19 pins); capacitance and port-register skew pass (commit `ce4adb1`) | top sign-off run | open |
 | Flat timing across the hierarchy | no negative slack | func setup -118.3 ps at SS (TNS -10.5 ns), hold -23.0 ps at SS and -7.6 ps at FF; shift hold -12.3 ps at FF (wider corridor's eighth pass, commit `8ab3a90`) | `make flat-timing` | open |
 | Clock-path slew, tile / top | at most 60 ps | 52.0 ps at SS / 209.4 ps at SS (315 of 25,032 pins over, the trunk's second repeater input the worst; current flow's eighth pass, commit `8ab3a90`) | `make clock-slew` on the routed layouts, sign-off | met (tile), open (top) |
-| SLVT share, tile / top | at most 25% | 0.7% / 3.6% (routed) | `make check-cell-mix` | met |
-| Gated flops, tile / top | at least 90% | 99.0% / 98.0% (routed) | `make check-cell-mix` | met |
+| SLVT share, tile / top | at most 25% | 0.7% / 2.5% (routed; top: wider corridor's eighth pass, commit `8ab3a90`) | `make check-cell-mix` | met |
+| Gated flops, tile / top | at least 90% | 99.0% / 98.0% (routed; top: wider corridor's eighth pass, commit `8ab3a90`) | `make check-cell-mix` | met |
 | Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 1.84% / 2.03% (first routed layout: 2.98% and 3.16%) | tile sign-off run; top sign-off run at commit `ce4adb1`; `checks/ir_sum.py` on both runs' reports | met |
 | Power at TT, full load, tile / whole unit | no limit set | 10.54 mW / 212.7 mW | tile sign-off run, top run of power at commit `48475c8` | recorded |
 | Idle and partial-load power | at most 15% and 40% of full load | 10.8% and 32.3% of 193.0 mW, on the routed netlists of the first routed layout (commit `48475c8`) | `make power-shares` | met on that layout |
-| Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists | `make scan-shift` | met |
-| Cells, tile / top | about 28,000 / 16,000 | 44,581 / 90,580 routed (fill, taps and decaps aside) | sign-off `size`, `make check-cell-mix` | over the estimate |
+| Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists (top: wider corridor's eighth pass, commit `8ab3a90`) | `make scan-shift` | met |
+| Cells, tile / top | about 28,000 / 16,000 | 44,581 / 91,059 routed (fill, taps and decaps aside; top: wider corridor's eighth pass) | sign-off `size`, `make check-cell-mix` | over the estimate |
 
 `TILES` is 12, the smallest accepted count, since the whole unit is already
 about 555,000 placed cells against the estimate of 350,000. Fourteen tiles
@@ -187,9 +187,11 @@ The pending list is `signoff/pending`. In short:
   with the tile's it is 2.03% against 3%. M5 straps at 5.4 um, which
   OpenROAD's grid analysis had put forward for the older layout, cost the
   global-route stage 18 ps of setup and 15 ns of TNS, and are not taken.
-  Scan shift, the cell mix and the power shares (idle 10.8%, partial
-  32.3%) passed on the first routed layout's netlists and have not been
-  run on the current one.
+  Scan shift (16 chains) and the cell mix (SLVT 2.5%, gated flops 98.0%)
+  pass on the wider corridor's eighth-pass netlists (commit `8ab3a90`,
+  logs `build/logs/scan_shift_s11.log` and `build/logs/cell_mix_s11.log`);
+  the power shares (idle 10.8%, partial 32.3%) are from the first routed
+  layout's netlists.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The command's check, run again with its
   version 1.6d at commits `bc1c9dc`, `d1de7cf` and `8ab3a90`, gives the
