@@ -114,7 +114,7 @@ passed, 0 failed, the triangle latency open). Runs are named in `runs/`.
 | Gated flops, tile / top | at least 90% | 99.0% / 98.0% (routed; top: wider corridor's eighth pass, commit `8ab3a90`) | `make check-cell-mix` | met |
 | Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 1.84% / 2.03% (first routed layout: 2.98% and 3.16%) | tile sign-off run; top sign-off run at commit `ce4adb1`; `checks/ir_sum.py` on both runs' reports | met |
 | Power at TT, full load, tile / whole unit | no limit set | 10.54 mW / 212.7 mW | tile sign-off run, top run of power at commit `48475c8` | recorded |
-| Idle and partial-load power | at most 15% and 40% of full load | 10.8% and 32.3% of 193.0 mW, on the routed netlists of the first routed layout (commit `48475c8`) | `make power-shares` | met on that layout |
+| Idle and partial-load power | at most 15% and 40% of full load | 13.3% and 34.1% of 178.8 mW of standard-cell power at TT (197.1 mW with the SRAMs), on the wider corridor's eighth-pass netlists (commit `8ab3a90`, log `build/logs/power_shares_s11.log`) | `make power-shares` | met on that layout |
 | Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists (top: wider corridor's eighth pass, commit `8ab3a90`) | `make scan-shift` | met |
 | Cells, tile / top | about 28,000 / 16,000 | 44,581 / 91,059 routed (fill, taps and decaps aside; top: wider corridor's eighth pass) | sign-off `size`, `make check-cell-mix` | over the estimate |
 
@@ -189,9 +189,9 @@ The pending list is `signoff/pending`. In short:
   global-route stage 18 ps of setup and 15 ns of TNS, and are not taken.
   Scan shift (16 chains) and the cell mix (SLVT 2.5%, gated flops 98.0%)
   pass on the wider corridor's eighth-pass netlists (commit `8ab3a90`,
-  logs `build/logs/scan_shift_s11.log` and `build/logs/cell_mix_s11.log`);
-  the power shares (idle 10.8%, partial 32.3%) are from the first routed
-  layout's netlists.
+  logs `build/logs/scan_shift_s11.log` and `build/logs/cell_mix_s11.log`),
+  and so do the power shares (idle 13.3%, partial 34.1%, log
+  `build/logs/power_shares_s11.log`).
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The command's check, run again with its
   version 1.6d at commits `bc1c9dc`, `d1de7cf` and `8ab3a90`, gives the
