@@ -45,23 +45,41 @@ module rtu_collector import rtu_pkg::*; (
   logic [127:0] children;
   logic [127:0] payload;
 
+  // The row's tiles stand west to east in index order, and the collector's registers at the row's west end.
+  // Each result field is therefore merged in a chain from the east: stage i ORs tile i's field into the merge
+  // of the tiles east of it. The stages are kept apart through synthesis, so that each can stand beside its
+  // own tile; merged by one balanced tree, the first tile's result ran east to the tree and back west to its
+  // register, the worst setup path of the layout.
+  (* keep *) logic [ROW_TILES-1:0][6:0] node_slot_m;
+  (* keep *) logic [ROW_TILES-1:0][6:0] tri_slot_m;
+  (* keep *) logic [ROW_TILES-1:0][2:0] count_m;
+  (* keep *) logic [ROW_TILES-1:0] hit_m;
+  (* keep *) logic [ROW_TILES-1:0][127:0] children_m;
+  (* keep *) logic [ROW_TILES-1:0][127:0] payload_m;
+
   always_comb begin
     node_any = |node_valid;
     tri_any = |tri_valid;
-    node_slot = '0;
-    tri_slot = '0;
-    count = '0;
-    hit = 1'b0;
-    children = '0;
-    payload = '0;
-    for (int i = 0; i < ROW_TILES; i++) begin
-      node_slot = node_slot | node_tag[i][6:0];
-      tri_slot = tri_slot | tri_tag[i][6:0];
-      count = count | node_count[i];
-      hit = hit | tri_hit[i];
-      children = children | node_children[i];
-      payload = payload | {tri_v[i], tri_u[i], tri_prim[i], tri_t[i]};
+    node_slot_m[ROW_TILES-1] = node_tag[ROW_TILES-1][6:0];
+    tri_slot_m[ROW_TILES-1] = tri_tag[ROW_TILES-1][6:0];
+    count_m[ROW_TILES-1] = node_count[ROW_TILES-1];
+    hit_m[ROW_TILES-1] = tri_hit[ROW_TILES-1];
+    children_m[ROW_TILES-1] = node_children[ROW_TILES-1];
+    payload_m[ROW_TILES-1] = {tri_v[ROW_TILES-1], tri_u[ROW_TILES-1], tri_prim[ROW_TILES-1], tri_t[ROW_TILES-1]};
+    for (int i = ROW_TILES - 2; i >= 0; i--) begin
+      node_slot_m[i] = node_slot_m[i+1] | node_tag[i][6:0];
+      tri_slot_m[i] = tri_slot_m[i+1] | tri_tag[i][6:0];
+      count_m[i] = count_m[i+1] | node_count[i];
+      hit_m[i] = hit_m[i+1] | tri_hit[i];
+      children_m[i] = children_m[i+1] | node_children[i];
+      payload_m[i] = payload_m[i+1] | {tri_v[i], tri_u[i], tri_prim[i], tri_t[i]};
     end
+    node_slot = node_slot_m[0];
+    tri_slot = tri_slot_m[0];
+    count = count_m[0];
+    hit = hit_m[0];
+    children = children_m[0];
+    payload = payload_m[0];
   end
 
   // arrival registers
