@@ -107,3 +107,12 @@ It was run again on commit ``1d829a4`` (``signoff run signoff/rtu_top.toml
 --only mutants -j 4``, log ``build/logs/signoff_top_mutants_s13.log``,
 745 s): 25 of 30 caught, the same five survivors as in the table above,
 and 0 others proved equivalent.
+
+It was run again on commit ``6e49869``, the collector's merge chain
+(``signoff run signoff/rtu_top.toml --only mutants -j 2``, log
+``build/logs/chain_mutants_s14.log``, 1,365 s beside other runs): 25 of
+30 caught (control 16 of 20 by the notes' draw), the same five survivors
+as in the table above, 0 others proved equivalent, and the note that
+survivors were not tried for differences that no output uses at this
+size. A run on commit ``295fb0a`` started earlier was stopped before its
+end to free memory for the detailed route.

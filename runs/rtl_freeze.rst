@@ -19,11 +19,17 @@ Commit       Change                                       Reason
              on arrival; the stack unit and the result    after its clock tree on paths
              calendar see them a cycle later              across the spine into the stack
                                                           unit (``top_clock.rst``)
+``6e49869``  Each row's collector merges its tiles'       The first tile's result ran east
+             result fields in a chain from the east,      to the collector's OR tree among
+             one kept OR stage a tile, in place of one    the far tiles and back west to
+             balanced tree (same function)                its register: -145.1 ps in the
+                                                          top's sign-off run, the worst
+                                                          path (``top_route.rst``)
 ===========  ===========================================  ================================
 
-The last change moves the collector's existing OR of the row into arrival
-registers and keeps the old result registers behind them, so every result
-reaches the stack unit exactly as from a tile one cycle slower. The
+The change of ``bc1c9dc`` moves the collector's existing OR of the row into
+arrival registers and keeps the old result registers behind them, so every
+result reaches the stack unit exactly as from a tile one cycle slower. The
 dispatcher's calendar positions grew by that cycle, and the top's check
 that each calendar result meets its tile's result now looks one cycle back.
 
@@ -47,3 +53,14 @@ The one branch left is the node setup's ``cond_then`` at line 104, as
 before. The five surviving mutants are the five of ``mutants.rst``, and the
 command still reports them open. The tile's RTL is unchanged since
 ``d58e767``, and its figures are those of its sign-off run.
+
+The chain changes the collector's structure only: stage i ORs tile i's
+fields into the merge of the tiles east of it, and Yosys keeps each stage
+(``keep`` on the stage signals), so that the placer can stand it beside
+its tile. ``signoff run signoff/rtu_top.toml --only
+lock,design,bench,coverage`` on it passed: bench 15 of 15 items with the
+same figures (876 items a kilocycle, 19% triangles, 25,657 cycles), lines
+1,315 of 1,315 and branches 745 of 746 (log
+``build/logs/chain_function_s14.log``). The command's mutant check on it
+(``--only mutants``, 1,365 s, log ``build/logs/chain_mutants_s14.log``)
+caught 25 of 30, and the five survivors are the five of ``mutants.rst``.

@@ -91,4 +91,8 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 78   tile, rebuilt, empty      sign-off     +1.8 (SO)  0          +11    0         0       27 passed      tile_backend.rst
 79   top, merge logic west     global rte   -51.8      \-         -10.2  91,050    \-      stopped        top_route.rst
 80   top, make to groute       global rte   -97.4      -487       +0.04  0         \-      383 slew pins  top_route.rst
+81   top, result chain         clock tree   -7.7       -10        +4.8   \-        \-      estimated      top_route.rst
+82   top, result chain         global rte   -63.9      -1,031     -2.5   0         \-      149 slew pins  top_route.rst
+83   top, make to droute       detail rte   -122.6     -8,075     -26.4  \-        4       908 slew pins  top_route.rst
+84   top, ECO repair, current  ECO          -57.1      -281       -17.4  \-        \-      212 slew pins  top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

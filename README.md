@@ -37,9 +37,11 @@ setup at the global route did not survive the detailed route: the final
 stage reads -145.1 ps (TNS -9.55 ns), against -113.9 ps without them.
 
 Since that layout, `make` has built the top from an empty build folder
-to its global route (commit `2cf05dc`), and one change was tried there
-and turned off. The flow at the current commit is not yet routed, and
-`make` does not rebuild the recorded layout (`runs/top_route.rst`):
+to its global route (commit `2cf05dc`) and routed it, one change was tried
+and turned off, and the collector's merge was rebuilt as a chain (commit
+`6e49869`), which is built to its global route only. The current commit
+is not yet routed, and `make` does not rebuild the recorded layout
+(`runs/top_route.rst`):
 
 - The spine stage can draw the logic ahead of each collector register
   west into the first tile column's width (commit `1f2f29c`). At the end
@@ -50,6 +52,13 @@ and turned off. The flow at the current commit is not yet routed, and
   first column, whose strips held 18,997 of the 20,000 overflowing places
   that a three-round probe listed (`runs/gr_congestion_merge_west.png`).
   It is off (`collector_merge_west 0`, commit `2cf05dc`).
+- Each row's collector merges its tiles' results in a chain from the east,
+  one kept OR stage a tile (commit `6e49869`, an RTL change of structure
+  only). `make top-groute` at that commit: the clock-tree stage ends at
+  setup -7.7 ps and hold +4.8 ps (against -594.8 ps and +7.6 ps), the
+  global-route stage at -63.9 ps (TNS -1.03 ns), hold -2.5 ps, 149 slew
+  pins and no overflow (against -97.4 ps, -0.49 ns, +0.04 ps and 383),
+  with 10% less wire. No collector path is among its worst.
 - The clock-tree stage splits clock nets until every clock pin is under
   40 ps at SS on the placement estimate (commit `5c1fc95`). On its global
   route 60 clock pins are over 60 ps at SS, worst 111.2 ps, against 345
@@ -57,6 +66,12 @@ and turned off. The flow at the current commit is not yet routed, and
   global-route stage reads setup -97.4 ps (TNS -0.49 ns), hold +0.04
   ps, 383 slew pins and no overflow, as in its trial. The clock arrives
   about 150 ps later at SS.
+- `make top-gds` at commit `295fb0a` then routed that global route: 53
+  detailed passes in 14,362 s left 4 violations, slivers against the
+  first tile column's west edge. On the extracted wires the ECO stage
+  read setup -122.6 ps (the collectors' arrival registers), hold -26.4 ps
+  and 908 slew pins, and its repair estimated -57.1 ps, -17.4 ps and 212
+  (`runs/top_route.rst`). ECO_ROUTE_STATE
 - The ECO stage now also runs on a route left with up to 20 violations,
   and routes those nets again with its repair (commit `34f1849`). Its
   repair, run by hand on the recorded layout, estimated -58.3 ps setup,
@@ -122,7 +137,7 @@ limited by triangle engines (`runs/rate.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `bc1c9dc`, the last change to its logic. After
+The RTL is frozen at commit `bc1c9dc`. After
 the top's clock tree, setup missed by 271.3 ps on paths that ran from the
 east tiles' results across the spine into the stack unit in one cycle
 (`runs/top_clock.rst`). Each row's collector now takes its results into
@@ -134,6 +149,17 @@ is 876 items a kilocycle, and the bench covers 100% of the RTL's lines and
 them (`build/logs/signoff_rtl_s5.log`). The tile's RTL is unchanged since
 commit `d58e767`. Later RTL changes need a reason from a report, a review
 or a failing test.
+
+One has been made since. At commit `6e49869` each row's collector merges
+its tiles' result fields in a chain from the east, one OR stage a tile
+that synthesis keeps apart, in place of one balanced tree: the first
+tile's result had run east to the tree among the far tiles and back west
+to its register, the worst setup path of every routed layout (-145.1 ps
+in the last top sign-off run). The function is unchanged: the bench
+passes (15 of 15 items, the same figures), coverage is 100% of lines and
+99.9% of branches, and the mutant check again catches 25 of 30, the same
+five (`build/logs/chain_function_s14.log`,
+`build/logs/chain_mutants_s14.log`, `runs/rtl_freeze.rst`).
 
 An earlier change touched assertions only. The gate-level bench failed
 from random starts on assertions whose disable term was a registered
@@ -149,18 +175,21 @@ The pending list is `signoff/pending`. In short:
 - The top's route leaves one M2 spacing violation between a wire and the
   south tile's edge after 64 passes (commit `c05a8df`). The ECO stage ran
   only on a clean route and passed the layout on.
-- Setup: the first tiles' results into each collector's arrival
-  registers are the worst paths (-145.1 ps at SS in sign-off). On the
-  final layout the worst one runs from the first north tile (its first
-  buffer at x 297 um) east to the collector's OR4 (x 558 um) and OR3 (x 810 um), which stand
-  among the far tiles, and back west through four repeaters to the
-  arrival register in the collector's fence (x 193 um): the merge logic
-  is placed toward the tiles that feed it most, not toward the register.
-  These paths read -30.0 ps after the global-route stage and lose over
-  100 ps in the detailed route. Drawing that logic west (commit
-  `1f2f29c`) overflowed the global route in the first tile column's
-  strips and is off; a tree that merges from east to west, each OR gate
-  at the westmost tile that feeds it, has not been tried.
+- Setup: in the last sign-off run (commit `c05a8df`) the first tiles'
+  results into each collector's arrival registers are the worst paths
+  (-145.1 ps at SS). The worst one ran from the first north tile east to
+  the collector's OR4 (x 558 um) and OR3 (x 810 um), among the far tiles,
+  and back west to the arrival register (x 193 um). Drawing that logic
+  west (commit `1f2f29c`) overflowed the global route and is off. Since
+  commit `6e49869` the collector merges in a chain from the east, one
+  stage a tile. Built by `make top-groute` at that commit, the clock-tree
+  stage ends at -7.7 ps (against -594.8 ps) and the global-route stage at
+  -63.9 ps setup, TNS -1.03 ns, hold -2.5 ps and 149 slew pins (against
+  -97.4 ps, -0.49 ns, +0.04 ps and 383), with 10% less wire and no
+  collector path among the worst. Its worst paths now run from the input
+  port `fill1_valid` into the fill buffer's clock gates, whose clock pins
+  see the clock about 250 ps before the registers' mean that the input
+  delay counts from. The chain's layout is not yet detail-routed.
 - Hold: input ports into the fill buffers' data registers and the slot
   check (-23.6 ps at SS, -20.6 ps at FF, 60 endpoints at FF); in flat
   timing -13.2 ps at SS and -15.7 ps at FF in shift mode.
@@ -182,8 +211,8 @@ The pending list is `signoff/pending`. In short:
   GRT-0114).
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The command's check, run again with its
-  version 1.6d at commits `bc1c9dc`, `d1de7cf`, `8ab3a90`, `c05a8df` and
-  `1d829a4`, gives the same.
+  version 1.6d at commits `bc1c9dc`, `d1de7cf`, `8ab3a90`, `c05a8df`,
+  `1d829a4` and `6e49869`, gives the same.
 - The triangle latency is 65 cycles against 60. Three schedules on the one
   multiply-add were tried and none reaches 60 (`runs/tri_latency.rst`).
 - `make signoff` has not been run to its end from a clean checkout. Both
