@@ -439,7 +439,10 @@ Collectors and results
   result a cycle later for the merge. The result calendar counts to the
   arrival registers. Triangle hits are written to the hit SRAM before the ray's
   next read of it, so a ray's next item always sees its new ``tmax``. A tile drives its result fields to zero while their valid is
-  low, so a collector only ORs the buses of its row.
+  low, so a collector only ORs the buses of its row. It ORs them in a
+  chain from the east, one stage beside each tile, so that no tile's
+  result runs east before it runs west to the collector's registers at
+  the row's west end.
 
 Hit port
   A completed ray's hit and ``ray0`` words are read in one dispatcher
