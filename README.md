@@ -71,7 +71,13 @@ is not yet routed, and `make` does not rebuild the recorded layout
   first tile column's west edge. On the extracted wires the ECO stage
   read setup -122.6 ps (the collectors' arrival registers), hold -26.4 ps
   and 908 slew pins, and its repair estimated -57.1 ps, -17.4 ps and 212
-  (`runs/top_route.rst`). ECO_ROUTE_STATE
+  (`runs/top_route.rst`). The ECO stage's route of those repairs works
+  over the whole die like a first route. Its first attempt stopped 37
+  minutes in with DRT-1231 (no access point on
+  `fill_south.data_q[190]`'s scan-enable pin); the second, with that
+  net's wires also taken off, had reached 70% of the die with 22,662
+  violations in its first pass after 35 minutes, and was stopped at the
+  session's end. This layout has no final stage, GDS or sign-off run.
 - The ECO stage now also runs on a route left with up to 20 violations,
   and routes those nets again with its repair (commit `34f1849`). Its
   repair, run by hand on the recorded layout, estimated -58.3 ps setup,
@@ -173,8 +179,9 @@ were byte-identical before and after.
 The pending list is `signoff/pending`. In short:
 
 - The top's route leaves one M2 spacing violation between a wire and the
-  south tile's edge after 64 passes (commit `c05a8df`). The ECO stage ran
-  only on a clean route and passed the layout on.
+  south tile's edge after 64 passes (commit `c05a8df`), and four such
+  slivers at the first tile column's west edge on the current flow's
+  route (commit `295fb0a`), which the ECO stage takes up with its repair.
 - Setup: in the last sign-off run (commit `c05a8df`) the first tiles'
   results into each collector's arrival registers are the worst paths
   (-145.1 ps at SS). The worst one ran from the first north tile east to
@@ -192,7 +199,13 @@ The pending list is `signoff/pending`. In short:
   delay counts from. The chain's layout is not yet detail-routed.
 - Hold: input ports into the fill buffers' data registers and the slot
   check (-23.6 ps at SS, -20.6 ps at FF, 60 endpoints at FF); in flat
-  timing -13.2 ps at SS and -15.7 ps at FF in shift mode.
+  timing -13.2 ps at SS and -15.7 ps at FF in shift mode. On the current
+  flow's route the ECO stage's hold repair stopped at -17.4 ps on the
+  fill buffers' data registers (RSZ-0064).
+- Clock gates: on the chain's clock-tree database 118 of 848 gates have
+  under 50 ps of enable slack, each 72 to 135 ps ahead of its registers
+  (`runs/probes/icg_probe.tcl`); the chain's global route misses on the
+  `fill1_valid` ones.
 - 821 pins over the slew limit at SS, the dispatcher's hit-data bus the
   worst (526.5 ps).
 - Clocks: clock-path slew at the top (203.3 ps at SS in `make
