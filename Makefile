@@ -125,12 +125,12 @@ $(TOP)/route.odb: $(B)/%/route.odb: $(B)/%/route.stamp
 	$(call run_openroad,route_top)
 
 # ECO on the routed layout
-# The top runs its own repair (eco_top.tcl) on a detailed route left with at most 20
-# violations, whose nets it routes again with the repaired ones. Its stamp
-# still lists the shared stage's script, which the top no longer reads.
+# The top runs its own repair (eco_top.tcl): threshold-voltage swaps, which move no
+# wire, or, in its route mode, buffers and a detailed route of the touched nets. Its
+# stamp still lists the shared stage's script, which the top no longer reads.
 $(TOP)/eco.stamp: $(B)/%/eco.stamp: $(B)/%/route.odb FORCE
 	@$(call update_stamp,$< $(B)/$*/route_drc.rpt flow/$*.tcl flow/$*_backend.tcl $(OPENROAD_SCRIPTS) \
-	  flow/scripts/eco.tcl flow/scripts/eco_top.tcl flow/constraints/$*_func.sdc)
+	  flow/scripts/eco.tcl flow/scripts/eco_top.tcl flow/scripts/vt_swap.tcl flow/constraints/$*_func.sdc)
 
 $(TOP)/eco.odb: $(B)/%/eco.odb: $(B)/%/eco.stamp
 	$(call run_openroad,eco_top)

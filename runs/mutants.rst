@@ -122,3 +122,9 @@ On the scheduling repairs (commit ``6df8605``) the command caught 24 of
 129, which no run reached. With the ``scheduling`` run's ``hit_pairs``
 part (commit ``fb33fbc``) it caught 25 of 30 (control 16 of 20), the same
 five survivors as in the table above (``runs/rtl_freeze.rst``).
+
+It was tried again on commit ``86ae311`` (``signoff run signoff/rtu_top.toml
+--only mutants -j 2``, log ``build/logs/mutants_s17.log``, 1,286 s beside the
+top's global-route stage): 25 of 30 caught, 0 others proved equivalent, the
+same five survivors as in the table above, and again the note that
+survivors were not tried for differences that no output uses at this size.

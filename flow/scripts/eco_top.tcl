@@ -1,5 +1,16 @@
-# Top ECO: net, setup and hold repair on the extracted routed layout
-# The stage runs in parts, each an OpenROAD session of its own (ECO_TOP_PART):
+# Top ECO: repair on the extracted routed layout
+# The stage has two modes (eco_mode below):
+#   swap   threshold-voltage swaps only (flow/scripts/vt_swap.tcl): drivers of pins
+#          over the slew limit and cells on failing setup paths one flavour faster,
+#          then gates and buffers on failing hold paths one flavour slower where their
+#          setup slack allows. The kit draws the three flavours alike, so no wire
+#          moves and nothing is routed again; the router's last violations stay.
+#   route  net, setup and hold repair with new buffers and resized cells, and a
+#          detailed route of every net that they touch (below). Its route works over
+#          the whole die like a first route (runs/top_route.rst, "The router's last
+#          violations in the ECO stage" and "The current flow, routed"): hours on the
+#          top, more than a session has after the detailed route.
+# The route mode runs in parts, each an OpenROAD session of its own (ECO_TOP_PART):
 #   extract  reads the routed database and writes its extracted parasitics. It is a
 #            session of its own because extraction drops the router's patches from
 #            the database in memory, so nothing is written from that session.
@@ -24,6 +35,9 @@ set out $::env(OUT_DIR)
 # between a wire and the first tile's edge; a route stalled at a congested corner
 # left 1,232. A handful is the router's to finish, hundreds are a floorplan's miss.
 set fix_limit 20
+set eco_mode swap
+# A setup swap pass may not take the SLVT share past the specification's 25% cap.
+set slvt_cap 25.0
 set part [expr {[info exists ::env(ECO_TOP_PART)] ? $::env(ECO_TOP_PART) : ""}]
 
 # names
@@ -135,6 +149,65 @@ if {$part eq "extract"} {
   close $fh
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $out/eco_routed.spef
+  exit
+}
+
+if {$part eq "swap"} {
+  source $::env(FLOW_DIR)/scripts/setup.tcl
+  source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
+  source $::env(FLOW_DIR)/scripts/vt_swap.tcl
+  read_db $out/eco_named.odb
+  timing_setup
+  # Every timing corner reads the kit's one extraction corner, as the final stage does.
+  foreach corner $corners {
+    read_spef -corner $corner $out/eco_routed.spef
+  }
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  puts [format "ECO routed: setup %.1f ps (TNS %.3f ns), hold %.1f ps (TNS %.3f ns), %d slew and\
+    capacitance pins" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd min] * 1e9}] [slew_violators $out/eco_checks_before.txt]]
+  # A driver with under 10 ps of hold slack keeps its flavour.
+  puts "ECO: [vt_repair_slew $out/eco_slew_drivers.txt 10] drivers of slew and capacitance misses faster"
+  puts "ECO: [vt_repair_setup 6 10] setup swaps kept"
+  # 20 ps of setup slack covers a few cells made slower on one path.
+  puts "ECO: [vt_repair_hold 6 20] hold swaps kept"
+  puts [format "ECO swapped: setup %.1f ps (TNS %.3f ns), hold %.1f ps (TNS %.3f ns), %d slew and\
+    capacitance pins" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd min] * 1e9}] [slew_violators $out/eco_checks_after.txt]]
+  set slvt [report_vt_mix]
+  if {$slvt > $::slvt_cap} {
+    puts [format "ERROR: the swaps take SLVT to %.1f%% of the cells, over the %.0f%% cap" $slvt $::slvt_cap]
+    exit 1
+  }
+  # The list of swaps, for the run record.
+  set fh [open $out/eco_swaps.txt w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      puts "ERROR: $name is new; the swap mode adds no cell"
+      exit 1
+    }
+    set old [dict get $before $name]
+    if {$old ne $master} {
+      if {[lindex [vt_flavour $old] 0] ne [lindex [vt_flavour $master] 0]} {
+        puts "ERROR: $name went from $old to $master, not a flavour of the same cell"
+        exit 1
+      }
+      puts $fh "$name $old $master"
+      incr count
+    }
+  }
+  close $fh
+  puts "ECO: $count cells swapped (eco_swaps.txt)"
+  write_db $out/eco_swapped.odb
   exit
 }
 
@@ -308,7 +381,19 @@ proc run_part {name log} {
   return $failed
 }
 
-if {$violations <= $fix_limit} {
+if {$eco_mode eq "swap"} {
+  file delete -force $out/eco_named.odb $out/eco_swapped.odb $out/eco_nets.txt $out/eco_report_nets.txt
+  if {$violations} {
+    puts "ECO: the detailed route left $violations violations (report $report); the swap mode leaves them"
+  }
+  foreach name {extract swap} {
+    if {[run_part $name $out/eco_$name.log]} {
+      puts "ERROR: the ECO's $name part failed (log $out/eco_$name.log)"
+      exit 1
+    }
+  }
+  read_db $out/eco_swapped.odb
+} elseif {$violations <= $fix_limit} {
   file delete -force $out/eco_unchanged $out/eco_pins.txt $out/eco_named.odb $out/eco_placed.odb \
     $out/eco_routed.odb $out/eco_nets.txt
   set fh [open $out/eco_report_nets.txt w]
