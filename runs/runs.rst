@@ -101,4 +101,6 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 88   top, scheduling repairs   placement    +2.7       0          \-     \-        \-      51.5% util     top_route.rst
 89   top, scheduling repairs   clock tree   -220.2     -1,917     +6.7   \-        \-      estimated      top_route.rst
 90   top, scheduling repairs   global rte   -14.4      -118       -0.7   0         \-      291 slew pins  top_route.rst
+91   top, net repair on route  global rte   -29.8      -80        -1.2   0         \-      78 slew pins   top_route.rst
+92   tile, VT swap stand-in    ECO          +2.4       0          -5.3   \-        \-      289 swaps      top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================
