@@ -96,8 +96,14 @@ proc place_fillers {} {
   check_placement
 }
 
-proc timing_setup {} {
+# The parasitics go in before the constraints, whose port budgets take their reference
+# register from the clock's mean arrival as it stands when they are read.
+proc timing_setup {spef} {
   apply_dont_use
+  # Every timing corner reads the kit's one extraction corner, as the final stage does.
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
   set ::clock_tree_built 1
   read_checked_sdc $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]
@@ -157,11 +163,7 @@ if {$part eq "swap"} {
   source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
   source $::env(FLOW_DIR)/scripts/vt_swap.tcl
   read_db $out/eco_named.odb
-  timing_setup
-  # Every timing corner reads the kit's one extraction corner, as the final stage does.
-  foreach corner $corners {
-    read_spef -corner $corner $out/eco_routed.spef
-  }
+  timing_setup $out/eco_routed.spef
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -215,11 +217,7 @@ if {$part eq "repair"} {
   source $::env(FLOW_DIR)/scripts/setup.tcl
   source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
   read_db $out/eco_named.odb
-  timing_setup
-  # Every timing corner reads the kit's one extraction corner, as the final stage does.
-  foreach corner $corners {
-    read_spef -corner $corner $out/eco_routed.spef
-  }
+  timing_setup $out/eco_routed.spef
   set block [ord::get_db_block]
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]

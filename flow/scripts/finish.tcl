@@ -19,12 +19,14 @@ foreach corner {slow fast typical} {
 }
 
 # timing
-set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+# The parasitics go in before the constraints, whose port budgets take their reference
+# register from the clock's mean arrival as it stands when they are read.
 foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 report_tns -max
 report_wns -max
 report_worst_slack -max
