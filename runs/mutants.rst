@@ -128,3 +128,7 @@ It was tried again on commit ``86ae311`` (``signoff run signoff/rtu_top.toml
 top's global-route stage): 25 of 30 caught, 0 others proved equivalent, the
 same five survivors as in the table above, and again the note that
 survivors were not tried for differences that no output uses at this size.
+
+The whole sign-off run at commit ``f8f8014`` (log
+``build/logs/signoff_top_s18.log``) gives the same: 25 of 30 caught, 0
+others proved equivalent, control 16 of 20.

@@ -103,4 +103,8 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 90   top, scheduling repairs   global rte   -14.4      -118       -0.7   0         \-      291 slew pins  top_route.rst
 91   top, net repair on route  global rte   -29.8      -80        -1.2   0         \-      78 slew pins   top_route.rst
 92   tile, VT swap stand-in    ECO          +2.4       0          -5.3   \-        \-      289 swaps      top_route.rst
+93   top, repaired, routed     detail rte   -88.9      -16,901    -21.4  \-        2       429 slew pins  top_route.rst
+94   top, VT swap ECO          ECO          -82.9      -2,175     -17.9  \-        2       310 slew pins  top_route.rst
+95   top, repaired, routed     sign-off     -83.8(SO)  -2,209     -17.9  0        2       23 passed       signoff.csv
+96   top, repaired, routed     flat STA     -75.4      -1,968     -17.9  \-        \-      SS, func       top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

@@ -6,12 +6,12 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
 read_db $::env(PROBE_DB)
-set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $::env(PROBE_SPEF)
 }
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 proc group_of {name} {
   regsub -all {\[[0-9]+\]} $name {[*]} name
   regsub -all {[0-9]+} $name {#} name

@@ -11,83 +11,93 @@ OpenROAD flow.
 
 ![Placed top level of commit 6df8605, drawn by flow/scripts/picture.py as make pictures does: two rows of six tiles along the spine, SRAMs in the west region, both stack banks of each half facing west, the collectors' corridor 38.5 um wide](runs/layout_top.png)
 
-The design is **not signed off**. At commit `fc43553` the top's
-scheduling was repaired (see RTL freeze), so the top is being laid out
-again, and no layout of the current RTL is routed yet.
+The design is **not signed off**.
 
 The tile is built by `make` to GDS and its whole `signoff run --record`
 ends in **SIGNOFF PASS** (26 checks passed, rebuilt from an empty build
 folder, run at commit `f624449`; setup +1.8 ps, hold +11.0 ps, 10.67 mW). Its
-shift constraints now time `scan_en` from its input delay, which adds
-7,091 timed endpoints.
+shift constraints time `scan_en` from its input delay.
 
-The top was built by `make top-groute` at commit `6df8605` from an empty
-build folder to its global route (`runs/top_route.rst`, "Repaired
-scheduling"): placement ends at +2.7 ps setup, the clock-tree stage at
--220.2 ps setup (TNS -1.92 ns, one chain's last flop into its `scan_out`
-port) and +6.7 ps hold, and the global-route stage at -14.4 ps setup (TNS -0.12 ns), -0.7 ps
-hold, 291 slew pins and no overflow. The global-route stage now also
-repairs nets on the route's parasitics and routes again (commit
-`ebb759b`): on the same clock-tree database it ends at -29.8 ps setup
-(TNS -0.08 ns), -1.2 ps hold, 78 slew pins and no overflow, and `make`
-has not yet rebuilt the stage with it. The detailed route (about four
-hours on this flow), ECO, final stage and sign-off run have not been run.
+The top of the current RTL (the scheduling repairs of commit `fc43553`) is
+routed. `make top-gds` built it from an empty build folder: placement and
+clock tree at commit `6df8605`, the global route with net repair at
+commit `86ae311` (-29.8 ps setup, -1.2 ps hold, 78 slew pins, no
+overflow), and the detailed route in 64 passes and 17,971 s, which left
+two slivers at the first tile column's west edge. The ECO stage (threshold-
+voltage swaps), final stage and GDS are of commit `f8f8014`. The whole
+`signoff run --record` on that layout (commit `f8f8014`, log
+`build/logs/signoff_top_s18.log`) ends in **SIGNOFF FAIL** with
+23 checks passed, the levels check among them (`runs/top_route.rst`,
+"The repaired scheduling, routed" and "Sign-off of the routed top").
+DRC, LVS, static drop, port-register skew, crossings, equivalence, the
+bench on RTL and gate level, and coverage pass. It fails on:
 
-The last routed top layout is of the RTL before the repairs. Its whole
-`signoff run --record` (commit `c05a8df`) ends in **SIGNOFF FAIL** with 21
-checks passed. DRC, LVS and levels passed on it. It failed on routing
-(one M2 spacing between a wire and the south tile's edge), setup (-145.1
-ps at SS, the first north tile into its collector), hold (-23.6 ps at SS
-and -20.6 ps at FF, input ports into the fill buffers and the slot
-check), slew (821 pins over 320 ps at SS), clock-path slew (95.1 ps at
-TT, 67 register pins), port-register skew (78.6 ps at TT, 98.0 ps at FF,
-against 62.5 ps) and mutants (a `tool:` row). Its static drop passed
-(1.56%, and 1.75% summed with the tile). The flow has changed since that
-layout in the ways below, and `make` no longer rebuilds it:
+- size: 52,556 synthesized cells (buffers and ties aside) against the
+  command's bar of 48,000, which is 1.5 times the 32,000 planned. The
+  scheduling repairs took the top from 45,909 to 57,399 synthesized
+  cells, as the command counts them.
+- setup: -83.8 ps at SS, 45 endpoints. 38 are the fill buffers' clock
+  gates, whose enables come from `fill0_valid` and `fill1_valid` with a
+  680 ps port budget while the gates' clock runs 196 ps ahead of the mean
+  register. The other six are the stack unit's result merge into stack1's
+  write data (-13.0 ps).
+- hold: -17.9 ps at FF in the functional mode (39 endpoints, the ray
+  SRAMs' write data the worst) and -3.1 ps at TT (one fill-buffer shift);
+  in the shift mode -115.9 ps at SS from `scan_en` into the register
+  port's flops on `axi_clk` (56 endpoints), since no stage of the flow
+  repairs hold from `scan_en`.
+- slew: 288 pins over 320 ps at SS, 150 at TT and 130 at FF, all on long
+  wires of the west region (worst 565.1 ps at `dispatcher.hit_data[184]`).
+- clock-path slew: 87.0 ps at TT against 60 ps, 11 of 12,799 register
+  pins (`dispatcher.second_entry_q` the worst).
+- routing: two spacing violations (M2 and M4) between wires and the west
+  edge of the south row's first tile at x = 213.8 um, the router's last
+  two; 5 of 7 routing items pass.
+- mutants: 25 of 30, a `tool:` row (below).
 
-- Each row's collector merges its tiles' results in a chain from the east
-  (commit `6e49869`). The first tile's result no longer runs east and
-  back, the worst path of every earlier routed layout.
-- The clock-tree stage splits clock nets until every clock pin is under
-  40 ps at SS on the placement estimate (commit `5c1fc95`).
-- The ECO stage also runs on a route left with up to 20 violations, and
-  routes those nets again with its repair (commit `34f1849`).
-- Drawing the logic ahead of each collector register west (commit
-  `1f2f29c`) overflowed the global route, and is off
-  (`collector_merge_west 0`).
+The ECO stage swaps threshold-voltage flavours only (commit `b680f43`).
+The kit draws its three flavours alike, so a swap moves no wire. It took
+the routed layout from -88.9 ps to -82.9 ps setup (TNS -16.90 to -2.18
+ns), -21.4 to -17.9 ps hold and 429 to 310 slew pins, with 2,621 swaps.
+The remaining misses need new cells and so a detailed route, and the
+top's detailed route, even for an ECO, works over the whole die for hours.
+Its mode with new buffers (`set eco_mode route` in
+`flow/scripts/eco_top.tcl`) stays in the script at commit `f8f8014` and
+was not run on this layout.
 
-`make top-gds` at commit `295fb0a` routed the flow of the second item to
-4 violations after 53 passes in 14,362 s. Its ECO stage's route worked
-over the whole die like a first route and was stopped, so that layout has
-no final stage or sign-off run either.
+Since commit `f8f8014` the ECO and final stages read the parasitics
+before the constraints. The port budgets' reference register is chosen at
+the clock's mean arrival when the constraints are read, and chosen before
+the parasitics it stood 37 ps early, so that the ECO stage had read -46.6
+ps where the sign-off command read -83.8 ps. The global-route stage still
+reads its constraints first. Changing it routes the top again, so it is
+left for the next layout with the other changes that the record lists.
 
-![Detailed-route violations after 64 passes (red) over the placed top of commit c05a8df, drawn by flow/scripts/drc_map.py: one, at the south tile's corner](runs/drc_map_top.png)
+![Detailed-route violations after 64 passes (red) over the placed top, drawn by flow/scripts/drc_map.py: two, at the first tile column's west edge](runs/drc_map_top.png)
 
 ## Targets
 
 Tile figures are from the command's whole run with `--record` on the
 final database that `make` wrote into an empty build folder from the
 tile's inputs of commit `9c6ff90`, run at commit `f624449` (log
-`build/logs/tile_signoff_s16r.log`, `runs/signoff.csv`),
-which gave the same timing as the runs before; the tile's layout has not
-changed since commit `01676ba`. Its own checks ran on the same layout at
-commit `7d0246f`, and its clock-path slew and cell mix again at commit
-`c05a8df`. RTL figures are from `signoff run signoff/rtu_top.toml --only
+`build/logs/tile_signoff_s16r.log`, `runs/signoff.csv`); the tile's layout
+has not changed since commit `01676ba`. Its clock-path slew and cell mix
+were run again on the same layout at commit `f8f8014`. RTL figures are
+from `signoff run signoff/rtu_top.toml --only
 lock,design,bench,coverage,mutants` at commit `6df8605`
 (`runs/rtl_freeze.rst`), and the rate sweep from `make rate-sweep` at
-commit `d063392` (`runs/rate.rst`). The top's clock figures before routing are from
-its clock-tree stage run by `make top-cts` on the floorplan of commit
-`af19ea1` (`runs/top_clock.rst`). The top's routed figures are from the
-corner pockets' layout, built by `make top-gds` at commit `c05a8df`: the
-command's whole run on it with `--record` (log
-`build/logs/signoff_top_s12.log`), and `make flat-timing`, `make
-clock-slew`, `make check-cell-mix`, `make scan-shift`, `make power-shares`
-and `make ir-sum` on it (logs `build/logs/*_s12.log`). Earlier layouts'
-figures are in `runs/top_route.rst` and `runs/runs.rst`. CI passed in a
-fresh clone with an empty HOME at commit `9064fd3` (5 passed, 0 failed,
-the triangle latency and the rate sweep open; log `build/logs/ci_s16.log`,
-37 minutes beside other runs). The commits after it change the
-global-route stage, which CI does not run, and documents. Runs are named in `runs/`.
+commit `d063392` (`runs/rate.rst`). The top's figures are from its routed
+layout of commit `f8f8014` (above): the command's whole run on it with
+`--record` (log `build/logs/signoff_top_s18.log`, `runs/signoff.csv`),
+and `make check-cell-mix`, `make scan-shift` and `make power-shares`
+(logs `build/logs/*_s18.log`). Flat timing and clock-path slew ran as the
+loops of `make flat-timing` and `make clock-slew` do, on the same
+databases, without make's rebuild of their prerequisites (reports in
+`build/checks/`). Earlier layouts' figures are in `runs/top_route.rst` and
+`runs/runs.rst`. CI passed in a fresh clone with an empty HOME at commit
+`9064fd3` (5 passed, 0 failed, the triangle latency and the rate sweep
+open; log `build/logs/ci_s16.log`). The commits after it change the
+back-end stages after placement, which CI does not run, and documents.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -99,22 +109,22 @@ global-route stage, which CI does not run, and documents. Runs are named in `run
 | Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent) / 26 of 30 | `runs/mutants.rst`, `runs/rtl_freeze.rst`, tile sign-off run | top open, tile met |
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
-| Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | taps 821 to 845 ps, leaves 859 to 919 ps | `runs/top_clock.rst` | balanced, before routing |
-| Top setup and hold | no negative slack | current RTL at its global route: -14.4 ps setup, -0.7 ps hold (`runs/top_route.rst`); last routed layout's sign-off: -145.1 ps setup at SS (TNS -9.43 ns, 379 endpoints), -4.7 ps output setup at `hit_valid`, hold -23.6 ps at SS (13 endpoints) and -20.6 ps at FF (60 endpoints), input ports into the fill buffers and the slot check; final stage -145.1 ps, -10.4 ps | top sign-off run, final stage, commit `c05a8df` | open |
-| Top routing | no overflow, no violation | one M2 spacing after 64 detailed passes, at the south tile's edge; in sign-off 5 of 6 routing items pass, DRC (627 of 3,131 windows) and LVS pass | top sign-off run, `runs/top_route.rst`, commit `c05a8df` | open |
-| Top slew, capacitance and clock checks | within the limits | 821 pins over 320 ps slew at SS (worst 526.5 ps), clock-path slew 95.1 ps at TT (67 register pins), port-register skew 78.6 ps at TT and 98.0 ps at FF against 62.5 ps (146 of 1,677); capacitance passes | top sign-off run, commit `c05a8df` | open |
-| Flat timing across the hierarchy | no negative slack | func setup -150.3 ps at SS (TNS -10.2 ns), hold -13.2 ps at SS and -10.4 ps at FF; shift hold -7.5 ps at SS and -15.7 ps at FF | `make flat-timing`, commit `c05a8df` | open |
-| Clock-path slew, tile / top | at most 60 ps | 52.0 ps at SS / 203.3 ps at SS (291 of 25,128 pins over, the trunk's second repeater input the worst) | `make clock-slew` on the routed layouts, commit `c05a8df` | met (tile), open (top) |
-| SLVT share, tile / top | at most 25% | 0.7% / 2.6% (routed) | `make check-cell-mix`, commit `c05a8df` | met |
-| Gated flops, tile / top | at least 90% | 99.0% / 98.0% (routed) | `make check-cell-mix`, commit `c05a8df` | met |
-| Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 1.56% / 1.75% | tile sign-off run; top sign-off run at commit `c05a8df`; `make ir-sum` on both runs' reports | met |
-| Power at TT, full load, tile / whole unit | no limit set | 10.67 mW / 216.8 mW (each tile counted at its own run's figure, 10.54 mW then) | tile sign-off run, top sign-off run at commit `c05a8df` | recorded |
-| Idle and partial-load power | at most 15% and 40% of full load | 13.3% and 34.1% of 178.9 mW of standard-cell power at TT (197.2 mW with the SRAMs), on the final netlists | `make power-shares`, commit `c05a8df` | met |
-| Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists | `make scan-shift`, commit `c05a8df` (the tile's result up to date from before) | met |
-| Cells, tile / top | about 28,000 / 16,000 | 44,581 / 91,275 routed (fill, taps and decaps aside) | sign-off `size`, `make check-cell-mix` | over the estimate |
+| Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | mean 1,124 ps for `clk` and 1,157 ps for `axi_clk`, register skew 122 ps | top sign-off run, commit `f8f8014` | recorded |
+| Top setup and hold | no negative slack | setup -83.8 ps at SS (45 endpoints, TNS -2.21 ns, the fill buffers' clock gates); hold -17.9 ps at FF (39 endpoints) and -3.1 ps at TT; shift hold -115.9 ps at SS from `scan_en` (56 endpoints) | top sign-off run, commit `f8f8014` | open |
+| Top routing | no overflow, no violation | two spacing violations at the first south tile's west edge after 64 detailed passes; DRC (627 of 3,131 windows) and LVS pass | top sign-off run, commit `f8f8014` | open |
+| Top slew, capacitance and clock checks | within the limits | 288 pins over 320 ps slew at SS (worst 565.1 ps); clock-path slew 87.0 ps at TT (11 register pins); port-register skew passes (49.4 ps on `clk` against 62.5 ps, 95.2 ps on `axi_clk` against 125 ps, at SS); capacitance passes | top sign-off run, commit `f8f8014` | open |
+| Flat timing across the hierarchy | no negative slack | func setup -75.4 ps at SS (TNS -1.97 ns), hold -0.4 ps at SS and -17.9 ps at FF; shift hold -119.4 ps at SS and -34.5 ps at FF | `make flat-timing` loop, commit `f8f8014` | open |
+| Clock-path slew, tile / top | at most 60 ps | 52.0 ps at SS / 114.8 ps at SS (16 of 35,225 pins over, the trunk's first repeater input the worst) | `make clock-slew` loop on the routed layouts, commit `f8f8014` | met (tile), open (top) |
+| SLVT share, tile / top | at most 25% | 0.7% / 2.8% (routed) | `make check-cell-mix`, commit `f8f8014` | met |
+| Gated flops, tile / top | at least 90% | 99.0% / 96.0% (routed) | `make check-cell-mix`, commit `f8f8014` | met |
+| Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 1.85% / 2.04% | tile sign-off run; top sign-off run at commit `f8f8014`; `make ir-sum` on both runs' reports | met |
+| Power at TT, full load, tile / whole unit | no limit set | 10.67 mW / 226.2 mW (each tile counted at its own run's figure) | tile sign-off run, top sign-off run at commit `f8f8014` | recorded |
+| Idle and partial-load power | at most 15% and 40% of full load | 17.1% and 37.3% of 184.1 mW of standard-cell power at TT (202.4 mW with the SRAMs), on the final netlists | `make power-shares`, commit `f8f8014` | idle open, partial met |
+| Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists | `make scan-shift`, commit `f8f8014` | met |
+| Cells, tile / top | about 28,000 / 16,000 | 44,581 / 104,539 routed (fill, taps and decaps aside); the top's 52,556 logic cells against the command's bar of 48,000 | sign-off `size`, `make check-cell-mix` | over the estimate, top fails `size` |
 
 `TILES` is 12, the smallest accepted count, since the whole unit is already
-about 626,000 routed cells (twelve tiles of 44,581 and 91,275 at the top)
+about 640,000 routed cells (twelve tiles of 44,581 and 104,539 at the top)
 against the estimate of 350,000. Fourteen tiles
 raised the rate from 773 to only 790 in a trial, so the rate was not
 limited by triangle engines (`runs/rate.rst`).
@@ -167,20 +177,23 @@ were byte-identical before and after.
 
 The pending list is `signoff/pending`. In short:
 
-- The top of the current RTL is built to its global route only. Its
-  detailed route, ECO stage, final stage and sign-off run are the next
-  step (about four hours for the route on this flow).
-- On that global route: setup -14.4 ps at SS on the stack units' result
-  merge into the stack banks' write data, where the SRAM clock pins,
-  hung on a register leaf after the tree, see the clock 165 ps before the
-  launching register; hold -0.7 ps; 291 pins over the 320 ps slew limit,
-  the dispatcher's hit-data registers the worst (654.4 ps). With net
-  repair on the route, 78 slew pins are left and the worst setup path is
-  the north row's far tile into its collector (-29.8 ps).
-- The last routed top layout (commit `c05a8df`, the RTL before the
-  repairs) failed sign-off on routing, setup, hold, slew, clock-path slew
-  and port-register skew, as listed above. Those rows in
-  `signoff/pending` give its figures until the current RTL is routed.
+- The routed top fails sign-off on size, setup, hold, slew, clock-path
+  slew, routing and mutants, with the figures above. Flat timing
+  (-75.4 ps setup at SS, -17.9 ps hold at FF, -119.4 ps shift hold at SS)
+  and the top's clock-path slew (16 of 35,225 pins over 60 ps at SS, the
+  trunk's first repeater input at 114.8 ps) fail for the same causes.
+- Idle standard-cell power is 17.1% of the full load's, against 15% (31.5
+  against 184.1 mW at TT). The clock network draws 29.2 mW of it. The
+  share was 13.3% on the layout before the clock-tree stage's slew splits
+  and the scheduling repairs, and which of the two raised it was not
+  measured.
+- The next layout needs, from the record in `runs/top_route.rst`: the
+  fill buffers' clock-gate enables inside 280 ps (a later clock at those
+  gates, or gates at the ports), a global-route stage that reads its
+  constraints after its estimates and repairs setup with a margin for the
+  60 to 65 ps that the west region's wires grow by once extracted, and
+  hold repair from `scan_en` in the shift mode. Each is a new global and
+  detailed route, about seven hours with the machine to itself.
 - The sustained rate is below 850 items a kilocycle on three of the five
   rate scenes (838, 837 and 814 at triangle shares of 19.4%, 21.0% and
   22.8%). The SRAM work of each ray takes 13 to 15% of the dispatcher's
@@ -189,20 +202,23 @@ The pending list is `signoff/pending`. In short:
   workload's own run gives 856.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The command's check gives the same at
-  commit `fb33fbc`, as at every run since commit `bc1c9dc`.
+  commit `f8f8014`, as at every run since commit `bc1c9dc`.
+- The triangle latency is 65 cycles against 60. Three schedules on the one
+  multiply-add were tried and none reaches 60 (`runs/tri_latency.rst`).
 - The tile's timing views are written from its functional constraints,
   where `scan_en` is held at 0, so the top's shift mode has no arc at a
   tile's `scan_en` pin. Only flat timing covers that path.
+- The tile's views stage (`flow/scripts/views.tcl`) also reads the
+  constraints before the parasitics. Whether the order changes the views
+  was not tried, since new views rebuild the top from placement.
 - Nothing checks the top's outline or aspect ratio. `make top-check` runs
   the floorplan check on the top, but neither CI nor `make signoff` runs
   it.
-- The triangle latency is 65 cycles against 60. Three schedules on the one
-  multiply-add were tried and none reaches 60 (`runs/tri_latency.rst`).
 - `make signoff` has not been run to its end from a clean checkout. Both
-  levels were built by `make` from an empty build folder, the tile to GDS
-  and its sign-off run (SIGNOFF PASS), the top to its global route.
+  levels were built by `make` from an empty build folder, in stages
+  across several commits, as above.
 - Both levels are well above their cell estimates. The top synthesizes to
-  57,419 cells (45,909 before the scheduling repairs).
+  57,419 cells in the flow (57,399 as the command counts them).
 
 ## Layout of the repository
 
