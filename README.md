@@ -183,9 +183,11 @@ The pending list is `signoff/pending`. In short:
   and the top's clock-path slew (16 of 35,225 pins over 60 ps at SS, the
   trunk's first repeater input at 114.8 ps) fail for the same causes.
 - Idle standard-cell power is 17.1% of the full load's, against 15% (31.5
-  against 184.1 mW at TT). The clock network draws 29.2 mW of it. The
-  share was 13.3% on the layout before the clock-tree stage's slew splits
-  and the scheduling repairs, and which of the two raised it was not
+  against 184.1 mW at TT). The clock network draws 29.2 mW of it: 15.5
+  mW in the top's clock buffers, about half of which are delay buffers
+  ahead of the clock gates that run at idle, and 10.5 mW in the tiles'
+  trees. The share was 13.3% on the layout before the clock-tree stage's
+  slew splits and the scheduling repairs, and what raised it was not
   measured.
 - The next layout needs, from the record in `runs/top_route.rst`: the
   fill buffers' clock-gate enables inside 280 ps (a later clock at those
