@@ -84,16 +84,16 @@ module rtu_collector import rtu_pkg::*; (
   end
 
   // arrival registers
-  // The wide fields are held inverted: our flops have only an inverted output, and the stack unit and the hit
-  // write register then take them without an inverter per bit.
+  // The result registers hold the wide fields inverted. Our flops have only an inverted output, so neither
+  // copy needs an inverter per bit.
   logic node_arrive_q;
   logic tri_arrive_q;
   logic [6:0] node_slot_q;
   logic [6:0] tri_slot_q;
   logic [2:0] count_q;
   logic hit_q;
-  logic [127:0] children_arrive_n_q;
-  logic [127:0] payload_arrive_n_q;
+  logic [127:0] children_arrive_q;
+  logic [127:0] payload_arrive_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,12 +109,12 @@ module rtu_collector import rtu_pkg::*; (
     if (node_any) begin
       node_slot_q <= node_slot;
       count_q <= count;
-      children_arrive_n_q <= ~children;
+      children_arrive_q <= children;
     end
     if (tri_any) begin
       tri_slot_q <= tri_slot;
       hit_q <= hit;
-      payload_arrive_n_q <= ~payload;
+      payload_arrive_q <= payload;
     end
   end
 
@@ -142,12 +142,12 @@ module rtu_collector import rtu_pkg::*; (
     if (node_arrive_q) begin
       node_result_slot <= node_slot_q;
       node_result_count <= count_q;
-      children_n_q <= children_arrive_n_q;
+      children_n_q <= ~children_arrive_q;
     end
     if (tri_arrive_q) begin
       tri_result_slot <= tri_slot_q;
       tri_result_hit <= hit_q;
-      payload_n_q <= payload_arrive_n_q;
+      payload_n_q <= ~payload_arrive_q;
     end
   end
 

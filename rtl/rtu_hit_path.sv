@@ -1,9 +1,8 @@
 // Completion and hit port
 // Completed rays wait in a queue in the order in which they completed, and one at a time has its hit and ray0
 // words read in a dispatcher cycle. The record travels east as four 64-bit beats through two pipeline registers
-// into the hit port register, and the slot is freed when the record is taken at the port. The queue is a list
-// of slots for each half and a list of halves in completion order, so that each list takes its completions
-// without a data mux.
+// into the hit port register, and the slot is freed when the record is taken at the port. The queue is a shift
+// register of slots for each half and one of halves, both in completion order.
 module rtu_hit_path import rtu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -84,54 +83,62 @@ module rtu_hit_path import rtu_pkg::*; (
   end
 
   // slot lists, one per half
+  // Each list is a shift register. A completion enters at entry 0 and moves the others up one, and the oldest is
+  // read at the list's length less one. The whole list shares one enable, so a completion needs no write decoder
+  // and the list draws no clock while nothing completes. Odd entries hold their slot inverted, because our flops
+  // have only an inverted output and a shift then needs no inverter between entries.
   logic [6:0] slot_list_q [2][128];
-  logic [6:0] list_head_q [2];
-  logic [6:0] list_tail_q [2];
-  logic [1:0][127:0] list_write;
-  logic [6:0] list_first [2];
+  logic [6:0] list_last_q [2];
+  logic [6:0] list_oldest [2];
 
   for (genvar h = 0; h < 2; h++) begin : g_list
-    rtu_decode list_decode (.valid(push[h]), .slot(list_tail_q[h]), .onehot(list_write[h]));
-
     always_ff @(posedge clk) begin
-      for (int e = 0; e < 128; e++) begin
-        if (list_write[h][e]) slot_list_q[h][e] <= push_slot[h];
+      if (push[h]) begin
+        slot_list_q[h][0] <= push_slot[h];
+        for (int e = 1; e < 128; e++) slot_list_q[h][e] <= ~slot_list_q[h][e - 1];
       end
     end
 
-    assign list_first[h] = slot_list_q[h][list_head_q[h]];
+    // read by a one-hot select, which maps to fewer cells than a mux tree
+    logic [127:0] select;
+    logic [6:0] stored;
+
+    rtu_decode last_decode (.valid(1'b1), .slot(list_last_q[h]), .onehot(select));
+
+    always_comb begin
+      stored = '0;
+      for (int e = 0; e < 128; e++) stored = stored | (slot_list_q[h][e] & {7{select[e]}});
+    end
+
+    assign list_oldest[h] = stored ^ {7{list_last_q[h][0]}};
   end
 
-  // half list: both halves may add a completion in one cycle, and a spare goes ahead, being a cycle older
-  logic order_q [256];
-  logic [8:0] order_head_q;
-  logic [8:0] order_tail_q;
+  // half list
+  // Both halves may add a completion in one cycle. The spare goes deeper, being a cycle older, and otherwise
+  // the north half does.
+  logic [255:0] order_q;
+  logic [8:0] order_count_q;
+  logic [7:0] order_last_q;
   logic first_half;
-  logic [1:0][127:0] order_at;
-  logic [255:0] order_write;
-  logic [255:0] order_second;
   logic next_half;
   logic order_any;
 
   assign first_half = push[1] && (!push[0] || (push_spare[1] && !push_spare[0]));
 
-  for (genvar h = 0; h < 2; h++) begin : g_order_decode
-    rtu_decode order_decode (
-      .valid(order_tail_q[7] == 1'(h)), .slot(order_tail_q[6:0]), .onehot(order_at[h])
-    );
-  end
-
-  assign order_second = {order_at[1][126:0], order_at[0], order_at[1][127]};
-  assign order_write = ({256{push != 2'b00}} & order_at) | ({256{push == 2'b11}} & order_second);
-
+  // Odd entries are inverted here too, and a shift by two keeps each bit's sense.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 256; e++) begin
-      if (order_write[e]) order_q[e] <= order_second[e] ? !first_half : first_half;
-    end
+    if (push == 2'b11) order_q <= {order_q[253:0], !first_half, !first_half};
+    else if (push != 2'b00) order_q <= ~{order_q[254:0], !push[1]};
   end
 
-  assign order_any = order_head_q != order_tail_q;
-  assign next_half = order_q[order_head_q[7:0]];
+  logic [1:0][127:0] order_select;
+
+  for (genvar h = 0; h < 2; h++) begin : g_order_decode
+    rtu_decode last_decode (.valid(order_last_q[7] == 1'(h)), .slot(order_last_q[6:0]), .onehot(order_select[h]));
+  end
+
+  assign order_any = order_count_q != 9'd0;
+  assign next_half = |(order_q & order_select) ^ order_last_q[0];
 
   // completion pick
   logic busy_q;
@@ -142,35 +149,34 @@ module rtu_hit_path import rtu_pkg::*; (
   logic pick;
   logic leave;
   logic depart_q;
+  logic [8:0] order_change;
 
   assign pick = !busy_q && order_any;
+  assign order_change = 9'(push[0]) + 9'(push[1]) - 9'(pick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       picked_q <= 1'b0;
       request_q <= 1'b0;
-      order_head_q <= '0;
-      order_tail_q <= '0;
-      list_head_q[0] <= '0;
-      list_head_q[1] <= '0;
-      list_tail_q[0] <= '0;
-      list_tail_q[1] <= '0;
+      order_count_q <= '0;
+      order_last_q <= 8'd255;
+      list_last_q[0] <= 7'd127;
+      list_last_q[1] <= 7'd127;
     end else begin
       busy_q <= pick || (busy_q && !depart_q);
       picked_q <= pick;
       request_q <= pick || (request_q && !comp_grant);
-      order_head_q <= order_head_q + 9'(pick);
-      order_tail_q <= order_tail_q + 9'(push[0]) + 9'(push[1]);
+      order_count_q <= order_count_q + order_change;
+      order_last_q <= order_last_q + order_change[7:0];
       for (int h = 0; h < 2; h++) begin
-        if (pick && next_half == 1'(h)) list_head_q[h] <= list_head_q[h] + 7'd1;
-        if (push[h]) list_tail_q[h] <= list_tail_q[h] + 7'd1;
+        list_last_q[h] <= list_last_q[h] + 7'(push[h]) - 7'(pick && next_half == 1'(h));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick) slot_q <= {next_half, list_first[next_half]};
+    if (pick) slot_q <= {next_half, list_oldest[next_half]};
     if (picked_q) restart_flag_q <= flag_restart;
   end
 
@@ -200,12 +206,12 @@ module rtu_hit_path import rtu_pkg::*; (
   end
 
   // east pipeline
-  // The second stage holds its beat inverted. Our flops have only an inverted output, so neither copy needs
-  // an inverter per bit.
+  // The first stage and the port register hold the record inverted. Our flops have only an inverted output,
+  // so no copy needs an inverter per bit.
   logic [1:0] east_valid_q;
   logic [1:0] east_index_q [2];
-  logic [63:0] east_data_q;
   logic [63:0] east_data_n_q;
+  logic [63:0] east_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) east_valid_q <= 2'b00;
@@ -215,17 +221,17 @@ module rtu_hit_path import rtu_pkg::*; (
   always_ff @(posedge clk) begin
     if (record_valid || remaining_q != 2'd0) begin
       east_index_q[0] <= record_valid ? 2'd0 : 2'd0 - remaining_q;
-      east_data_q <= record_valid ? record_data[63:0] : record_q[63:0];
+      east_data_n_q <= ~(record_valid ? record_data[63:0] : record_q[63:0]);
     end
     if (east_valid_q[0]) begin
       east_index_q[1] <= east_index_q[0];
-      east_data_n_q <= ~east_data_q;
+      east_data_q <= ~east_data_n_q;
     end
   end
 
   // hit port register
   logic valid_q;
-  logic [145:0] port_q;
+  logic [145:0] port_n_q;
 
   assign leave = valid_q && hit_ready;
 
@@ -236,13 +242,13 @@ module rtu_hit_path import rtu_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (east_valid_q[1] && east_index_q[1] == 2'd0) port_q[63:0] <= ~east_data_n_q;
-    if (east_valid_q[1] && east_index_q[1] == 2'd1) port_q[127:64] <= ~east_data_n_q;
-    if (east_valid_q[1] && east_index_q[1] == 2'd2) port_q[145:128] <= ~east_data_n_q[17:0];
+    if (east_valid_q[1] && east_index_q[1] == 2'd0) port_n_q[63:0] <= ~east_data_q;
+    if (east_valid_q[1] && east_index_q[1] == 2'd1) port_n_q[127:64] <= ~east_data_q;
+    if (east_valid_q[1] && east_index_q[1] == 2'd2) port_n_q[145:128] <= ~east_data_q[17:0];
   end
 
   assign hit_valid = valid_q;
-  assign hit_data = {110'd0, port_q};
+  assign hit_data = {110'd0, ~port_n_q};
 
   // slot release
   always_ff @(posedge clk) begin

@@ -63,6 +63,7 @@ module rtu_slot_state import rtu_pkg::*; (
   logic [127:0] pop_hit;
   logic [127:0] commit_hit;
   logic [127:0] taken_hit;
+  logic [127:0] fill_select;
   logic [127:0] fill_hit;
   logic [127:0] result_hit;
   logic [127:0] tri_hit;
@@ -71,9 +72,11 @@ module rtu_slot_state import rtu_pkg::*; (
   rtu_decode pop_decode (.valid(pop_valid), .slot(pop_slot), .onehot(pop_hit));
   rtu_decode commit_decode (.valid(commit_valid), .slot(commit_slot), .onehot(commit_hit));
   rtu_decode taken_decode (.valid(taken_valid), .slot(taken_slot), .onehot(taken_hit));
-  rtu_decode fill_decode (.valid(fill_clear), .slot(fill_slot), .onehot(fill_hit));
+  rtu_decode fill_decode (.valid(1'b1), .slot(fill_slot), .onehot(fill_select));
   rtu_decode result_decode (.valid(result_valid), .slot(result_slot), .onehot(result_hit));
   rtu_decode tri_decode (.valid(tri_valid), .slot(tri_slot), .onehot(tri_hit));
+
+  assign fill_hit = fill_select & {128{fill_clear}};
 
   // next states
   logic [127:0] ready_next;
@@ -117,12 +120,19 @@ module rtu_slot_state import rtu_pkg::*; (
   assign done_tri = |(tri_hit & last_q);
 
   // read ports
+  // Reads go through one-hot selects, which map to fewer cells than mux trees.
+  logic [127:0] pop_read_select;
+  logic [127:0] done_select;
+
+  rtu_decode pop_read_decode (.valid(1'b1), .slot(pop_read_slot), .onehot(pop_read_select));
+  rtu_decode done_decode (.valid(1'b1), .slot(done_slot), .onehot(done_select));
+
   assign ready_vector = ready_q;
-  assign pop_fresh = !started_q[pop_read_slot];
-  assign fill_outstanding = outstanding_q[fill_slot];
-  assign fill_kind = kind_q[fill_slot];
-  assign fill_restart = restart_q[fill_slot];
-  assign flag_restart = restart_q[done_slot];
+  assign pop_fresh = !(|(started_q & pop_read_select));
+  assign fill_outstanding = |(outstanding_q & fill_select);
+  assign fill_kind = |(kind_q & fill_select);
+  assign fill_restart = |(restart_q & fill_select);
+  assign flag_restart = |(restart_q & done_select);
 
   // We hold the checks off until the reset has been sampled at two edges in a row, because registers power
   // up random and some checks look one cycle back. The record is a queue because synthesis skips variables
