@@ -50,6 +50,9 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 set balanced_clocks {axi_clk}
 set balance_tolerance 15
+# A gate's balance delay goes below it when its enable has this much setup slack at
+# SS on the placement estimate (ps). Port-fed enables lost 65 ps to extraction.
+set gate_delay_slack 150
 # Clock nets are split until every clock pin is under clock_slew_target at SS on the
 # placement estimate, below the constraints' 60 ps since routed clock nets came out
 # 1.2 to 1.6 times their estimate (runs/top_route.rst).
@@ -62,4 +65,10 @@ set hold_margin 10
 # rounds around the spine's mouth; with 5% it has none after 15 rounds, and the
 # layers stay a fifth used on average (runs/top_route.rst).
 set route_adjustment 0.05
+# An input's first buffer farther than this from its pin is moved beside it (um).
+set input_buffer_reach 20
+set input_buffer BUFx4_ASAP7_75t_L
+# setup and hold margins of the repair on the global route (ps)
+set route_setup_margin 40
+set route_hold_margin 15
 set route_threads 12

@@ -483,9 +483,12 @@ proc balance_taps {} {
 # get buffers ahead of their loads up to the 99th percentile of all leaves. The
 # latest percent are left late rather than raise every other leaf.
 # Where every leaf below a gate is early, the delay they share goes ahead of the
-# gate instead. Below it, the delay left the gate's own clock that much earlier than
-# its registers, and the enables of the slot-state and stack-unit gates missed
-# setup by up to 130 ps after the global route.
+# gate if its enable needs the time. Below it, the delay leaves the gate's own clock
+# that much earlier than its registers, and the enables of the slot-state and
+# stack-unit gates once missed setup by up to 130 ps after the global route. Ahead
+# of it, the delay runs at idle too: 4,153 such buffers drew about a quarter of the
+# idle power at the routed top. So a gate whose enable has gate_delay_slack ps or
+# more of setup slack at SS gets its delay below, where it stops with the gate.
 proc leaf_gate {name} {
   set net [[ord::get_db_block] findNet $name]
   for {set depth 0} {$depth < 80} {incr depth} {
@@ -564,15 +567,35 @@ proc balance_leaves {} {
         dict lappend gates $gate $net
       }
     }
+    # Enable slacks are read before any buffer goes in, so that no insertion waits
+    # for a timing update.
+    set enable_slacks {}
+    dict for {gate nets} $gates {
+      dict set enable_slacks $gate [get_property [get_pins [$gate getName]/ENA] slack_max]
+    }
     set shifted {}
     set gates_moved 0
+    set gates_below 0
     dict for {gate nets} $gates {
       set gap [tcl::mathfunc::min {*}[lmap net $nets {expr {$target - [dict get $means $net]}}]]
       if {$gap < $::balance_tolerance} continue
       incr gates_moved
-      set pin [get_pins [$gate getName]/CLK]
+      set slack [dict get $enable_slacks $gate]
+      if {$slack ne "" && $slack ne "INF" && $slack >= $::gate_delay_slack} {
+        set pins {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          }
+        }
+        set name clk_gate_below
+        incr gates_below
+      } else {
+        set pins [get_pins [$gate getName]/CLK]
+        set name clk_gate_delay
+      }
       for {set count 0} {$count < max(1, round($gap / 26.0))} {incr count} {
-        insert_buffer -load_pins $pin -buffer_cell $::tap_delay_buffer -buffer_name clk_gate_delay
+        insert_buffer -load_pins $pins -buffer_cell $::tap_delay_buffer -buffer_name $name
         incr added
       }
       foreach net $nets {
@@ -630,8 +653,8 @@ proc balance_leaves {} {
         incr added
       }
     }
-    puts [format "leaf balance round %d: %d leaves from %.1f to %.1f ps, target %.1f, %d gates and %d leaves early, %d buffers" \
-      $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target $gates_moved $early $added]
+    puts [format "leaf balance round %d: %d leaves from %.1f to %.1f ps, target %.1f, %d gates (%d delayed below) and %d leaves early, %d buffers" \
+      $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target $gates_moved $gates_below $early $added]
     if {!$added} break
     estimate_parasitics -placement
   }

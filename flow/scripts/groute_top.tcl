@@ -10,14 +10,23 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)_backend.tcl
 read_db $out/cts.odb
 apply_dont_use
+set_parasitic_estimates
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
+set block [ord::get_db_block]
+
+# constraints
+# The port budgets count from the register nearest the clock's mean arrival, chosen
+# when the constraints are read, so the clock's wires are estimated first. Read on
+# ideal wires, the reference stood 37 ps early on the routed top.
+# scan_en changes only in the shift mode, whose 10 ns period leaves its setup free,
+# so only its hold is timed here. Untimed, it missed shift-mode hold into the register
+# port's flops by 116 ps at sign-off.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_parasitic_estimates
-set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
-set block [ord::get_db_block]
+set_false_path -setup -from [get_ports scan_en]
 
 # clock cells
 # Setup repair here once swapped the first tap's trunk, port buffer and delay line
@@ -47,6 +56,43 @@ estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $out/route_repair_before.txt
 # The first routed layout had 2,983 pins over the slew limit after a repair at 10%
 # margins on these estimates, so the margins are wider here.
+repair_design -slew_margin 30 -cap_margin 20
+
+# input buffers at their pins
+# Repair leaves an input's first buffer where its loads pull it, and the port's
+# driving cell then drives the wire to it. On the routed top fill1_valid's stood 92.9
+# um from its pin, and the port took 84.8 ps at SS before it on the worst setup path.
+# Each input's first buffer is moved beside its pin, or one is put there, and net
+# repair then drives the wire from there.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved_inputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  set iterms [$net getITerms]
+  set inst [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : ""}]
+  if {$inst ne "" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) < $input_buffer_reach * $dbu} continue
+    $inst setLocation $x $y
+  } else {
+    set far 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set far [expr {max($far, abs($inst_x - $x) + abs($inst_y - $y))}]
+    }
+    if {$far < $input_buffer_reach * $dbu} continue
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $input_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name input_pin
+  }
+  incr moved_inputs
+}
+puts "input buffers placed at their pins: $moved_inputs"
+estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
 estimate_parasitics -placement
 # The clock-tree stage's database held 28 nets over the kit's 320 ps slew limit, 25
@@ -89,9 +135,11 @@ puts "global route: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}
 # Long nets cost far more on the global route's parasitics than on the estimates
 # (setup -331.8 ps against -135.0 ps). Setup and hold repair, unlike net repair,
 # touch few enough nets to run under an incremental global route.
+# The margins are what the routed top lost against this stage: the west region's
+# long wires read 60 to 65 ps slower extracted, and hold at FF ended 18 ps short.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 10 -skip_buffer_removal
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
