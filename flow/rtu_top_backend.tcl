@@ -52,7 +52,7 @@ set balanced_clocks {axi_clk}
 set balance_tolerance 15
 # A gate's balance delay goes below it when its enable has this much setup slack at
 # SS on the placement estimate (ps). Port-fed enables lost 65 ps to extraction.
-set gate_delay_slack 150
+set gate_delay_slack 100
 # Clock nets are split until every clock pin is under clock_slew_target at SS on the
 # placement estimate, below the constraints' 60 ps since routed clock nets came out
 # 1.2 to 1.6 times their estimate (runs/top_route.rst).

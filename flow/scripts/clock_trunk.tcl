@@ -486,7 +486,7 @@ proc balance_taps {} {
 # gate if its enable needs the time. Below it, the delay leaves the gate's own clock
 # that much earlier than its registers, and the enables of the slot-state and
 # stack-unit gates once missed setup by up to 130 ps after the global route. Ahead
-# of it, the delay runs at idle too: 4,153 such buffers drew about a quarter of the
+# of it, the delay runs at idle too: 4,153 such buffers drew 8.8 of the 31.5 mW of
 # idle power at the routed top. So a gate whose enable has gate_delay_slack ps or
 # more of setup slack at SS gets its delay below, where it stops with the gate.
 proc leaf_gate {name} {
