@@ -99,3 +99,32 @@ everywhere, and passes on the RTL. The same command at commit ``fb33fbc``
 then caught 25 of 30 (control 16 of 20), and the five survivors are the
 five of ``mutants.rst``.
 
+
+Queue as shift registers
+------------------------
+
+The scheduling repairs took the top's synthesis from 45,909 to 57,419
+cells, past the sign-off command's size bar of 48,000, and added 273 clock
+gates in the hit path whose balance delays ran at idle
+(``top_route.rst``, "Size and idle power of the repaired scheduling").
+Commit ``757f682`` rebuilds the hit path's queue as shift registers read
+through one-hot selects, reads the slot states through one-hot selects,
+and holds the collectors' result registers and the hit port register
+inverted. The order in which records leave and every cycle count stay as
+they were. ``signoff run signoff/rtu_top.toml --only
+lock,design,bench,mutants,coverage`` at commit ``757f682`` (log
+``build/logs/top_function_s19.log``):
+
+=======================  ==========================================
+Item                     Result
+=======================  ==========================================
+Bench                    16 of 16 items pass, every record bit-exact
+Rate at full load        856 items a kilocycle, 20% triangles, 25,581 cycles
+Lines covered            1,374 of 1,376 (99.9%)
+Branches covered         780 of 783 (99.6%)
+Mutants caught           25 of 30, the same five survivors
+=======================  ==========================================
+
+The lines and branches left are the hit path's two spare-register
+branches (lines 80 and 81) and the node setup's ``cond_then`` at line
+104, as before.

@@ -105,6 +105,9 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 92   tile, VT swap stand-in    ECO          +2.4       0          -5.3   \-        \-      289 swaps      top_route.rst
 93   top, repaired, routed     detail rte   -88.9      -16,901    -21.4  \-        2       429 slew pins  top_route.rst
 94   top, VT swap ECO          ECO          -82.9      -2,175     -17.9  \-        2       310 slew pins  top_route.rst
-95   top, repaired, routed     sign-off     -83.8(SO)  -2,209     -17.9  0        2       23 passed       signoff.csv
+95   top, repaired, routed     sign-off     -83.8(SO)  -2,209     -17.9  0         2       23 passed      signoff.csv
 96   top, repaired, routed     flat STA     -75.4      -1,968     -17.9  \-        \-      SS, func       top_route.rst
+97   top, queue as shifts      synthesis    \-         \-         \-     \-        \-      45,847 cells   top_route.rst
+98   top, gate delay below     clock tree   +0.8       0          +7.4   \-        \-      14.4% idle     top_route.rst
+99   top, inputs at pins       global rte   -3.6       -7         -25.0  0         \-      26 slew pins   top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

@@ -9,7 +9,7 @@ each with a node engine and a watertight triangle engine on one FP32 fused
 multiply-add. It is built in ASAP7 for 800 MHz with our own Yosys and
 OpenROAD flow.
 
-![Placed top level of commit 6df8605, drawn by flow/scripts/picture.py as make pictures does: two rows of six tiles along the spine, SRAMs in the west region, both stack banks of each half facing west, the collectors' corridor 38.5 um wide](runs/layout_top.png)
+![Placed top level of commit 3de844d, drawn by flow/scripts/picture.py as make pictures does: two rows of six tiles along the spine, SRAMs in the west region, both stack banks of each half facing west, the collectors' corridor 38.5 um wide](runs/layout_top.png)
 
 The design is **not signed off**.
 
@@ -18,8 +18,17 @@ ends in **SIGNOFF PASS** (26 checks passed, rebuilt from an empty build
 folder, run at commit `f624449`; setup +1.8 ps, hold +11.0 ps, 10.67 mW). Its
 shift constraints time `scan_en` from its input delay.
 
-The top of the current RTL (the scheduling repairs of commit `fc43553`) is
-routed. `make top-gds` built it from an empty build folder: placement and
+The top of the current RTL (commit `757f682`) and flow (commit `3de844d`)
+is built through its global route and not yet detail-routed: setup -3.6
+ps, hold -25.0 ps, 26 slew pins and no overflow on the global route's
+parasitics (`runs/top_route.rst`, "Size and idle power of the repaired
+scheduling"). Its synthesized netlist passes the command's size check
+(45,847 logic cells against 48,000, `signoff run --only size`), and its
+power shares, estimated on the clock-tree database, are 14.4% idle and
+35.3% partial. The sign-off figures below are of the layout before it.
+
+The top of the scheduling repairs (commit `fc43553`, before the changes of
+commit `757f682`) is routed. `make top-gds` built it from an empty build folder: placement and
 clock tree at commit `6df8605`, the global route with net repair at
 commit `86ae311` (-29.8 ps setup, -1.2 ps hold, 78 slew pins, no
 overflow), and the detailed route in 64 passes and 17,971 s, which left
@@ -34,8 +43,7 @@ bench on RTL and gate level, and coverage pass. It fails on:
 
 - size: 52,556 synthesized cells (buffers and ties aside) against the
   command's bar of 48,000, which is 1.5 times the 32,000 planned. The
-  scheduling repairs took the top from 45,909 to 57,399 synthesized
-  cells, as the command counts them.
+  current RTL passes it with 45,847.
 - setup: -83.8 ps at SS, 45 endpoints. 38 are the fill buffers' clock
   gates, whose enables come from `fill0_valid` and `fill1_valid` with a
   680 ps port budget while the gates' clock runs 196 ps ahead of the mean
@@ -84,9 +92,12 @@ tile's inputs of commit `9c6ff90`, run at commit `f624449` (log
 has not changed since commit `01676ba`. Its clock-path slew and cell mix
 were run again on the same layout at commit `f8f8014`. RTL figures are
 from `signoff run signoff/rtu_top.toml --only
-lock,design,bench,coverage,mutants` at commit `6df8605`
-(`runs/rtl_freeze.rst`), and the rate sweep from `make rate-sweep` at
-commit `d063392` (`runs/rate.rst`). The top's figures are from its routed
+lock,design,bench,coverage,mutants` at commit `757f682` (log
+`build/logs/top_function_s19.log`), and the rate sweep from `make
+rate-sweep` at the same commit, which gives the figures of commit
+`d063392` (`runs/rate.rst`). The top's size is from `signoff run --only
+size` at commit `757f682`, and its power estimate from the clock-tree
+database of commit `3de844d`. Its other figures are from its routed
 layout of commit `f8f8014` (above): the command's whole run on it with
 `--record` (log `build/logs/signoff_top_s18.log`, `runs/signoff.csv`),
 and `make check-cell-mix`, `make scan-shift` and `make power-shares`
@@ -96,8 +107,10 @@ databases, without make's rebuild of their prerequisites (reports in
 `build/checks/`). Earlier layouts' figures are in `runs/top_route.rst` and
 `runs/runs.rst`. CI passed in a fresh clone with an empty HOME at commit
 `9064fd3` (5 passed, 0 failed, the triangle latency and the rate sweep
-open; log `build/logs/ci_s16.log`). The commits after it change the
-back-end stages after placement, which CI does not run, and documents.
+open; log `build/logs/ci_s16.log`). Of the commits after it, commit
+`757f682` changes the top's RTL, which CI's bench and early top run
+cover; the others change back-end stages after placement, which CI does
+not run, and documents.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -106,7 +119,7 @@ back-end stages after placement, which CI does not run, and documents.
 | Node result latency | at most 28 cycles | 28 | `checks/tile_latency.py` | met |
 | Triangle result latency | at most 60 cycles | 65 | `checks/tile_latency.py`, `runs/tri_latency.rst` | open |
 | Coverage, lines and branches | at least 90% | top 99.9% / 99.6%, tile 100% / 99.8% | `signoff --only coverage` | met |
-| Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent) / 26 of 30 | `runs/mutants.rst`, `runs/rtl_freeze.rst`, tile sign-off run | top open, tile met |
+| Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent, again at commit `757f682`) / 26 of 30 | `runs/mutants.rst`, `runs/rtl_freeze.rst`, tile sign-off run | top open, tile met |
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | mean 1,124 ps for `clk` and 1,157 ps for `axi_clk`, register skew 122 ps | top sign-off run, commit `f8f8014` | recorded |
@@ -119,9 +132,9 @@ back-end stages after placement, which CI does not run, and documents.
 | Gated flops, tile / top | at least 90% | 99.0% / 96.0% (routed) | `make check-cell-mix`, commit `f8f8014` | met |
 | Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 1.85% / 2.04% | tile sign-off run; top sign-off run at commit `f8f8014`; `make ir-sum` on both runs' reports | met |
 | Power at TT, full load, tile / whole unit | no limit set | 10.67 mW / 226.2 mW (each tile counted at its own run's figure) | tile sign-off run, top sign-off run at commit `f8f8014` | recorded |
-| Idle and partial-load power | at most 15% and 40% of full load | 17.1% and 37.3% of 184.1 mW of standard-cell power at TT (202.4 mW with the SRAMs), on the final netlists | `make power-shares`, commit `f8f8014` | idle open, partial met |
+| Idle and partial-load power | at most 15% and 40% of full load | 17.1% and 37.3% of 184.1 mW of standard-cell power at TT (202.4 mW with the SRAMs) on the routed netlists of commit `f8f8014`; estimated at 14.4% and 35.3% of 174.3 mW on the clock-tree database of commit `3de844d` | `make power-shares`; its script on `runs/probes/estimate_netlist.tcl`'s netlist | idle open until routed, partial met |
 | Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists | `make scan-shift`, commit `f8f8014` | met |
-| Cells, tile / top | about 28,000 / 16,000 | 44,581 / 104,539 routed (fill, taps and decaps aside); the top's 52,556 logic cells against the command's bar of 48,000 | sign-off `size`, `make check-cell-mix` | over the estimate, top fails `size` |
+| Cells, tile / top | about 28,000 / 16,000 | 44,581 / 104,539 routed (fill, taps and decaps aside, commit `f8f8014`); the top's synthesized netlist 45,847 logic cells against the command's bar of 48,000 at commit `757f682` | sign-off `size`, `make check-cell-mix` | over the estimate, top passes `size` |
 
 `TILES` is 12, the smallest accepted count, since the whole unit is already
 about 640,000 routed cells (twelve tiles of 44,581 and 104,539 at the top)
@@ -166,6 +179,18 @@ these, the bench passes (16 of 16 items), coverage passes, and the
 workload's rate is 856 items a kilocycle (`runs/rtl_freeze.rst`). The
 rate is below 850 on three of the five rate scenes (`runs/rate.rst`).
 
+Those repairs took the top past the size check and raised its idle power,
+so at commit `757f682` the hit path's completion queue became two shift
+registers of slots and one of halves, each under one enable and read
+through a one-hot select, the slot states' reads use one-hot selects,
+and a few register copies hold their data inverted, since the kit's flops
+have only an inverted output. The order in which records leave is
+unchanged. The flow's synthesis of the top went from 57,419 to 49,594
+cells and its clock gates from 629 to 372. The command's bench passes 16
+of 16 items with the same cycle counts, coverage passes, mutants are the
+same 25 of 30 (log `build/logs/top_function_s19.log`), and `make
+rate-sweep` gives the same five rates (log `build/logs/rate_sweep_s19.log`).
+
 An earlier change touched assertions only. The gate-level bench failed
 from random starts on assertions whose disable term was a registered
 reset that itself starts random. Each assertion is now also held off
@@ -177,25 +202,27 @@ were byte-identical before and after.
 
 The pending list is `signoff/pending`. In short:
 
-- The routed top fails sign-off on size, setup, hold, slew, clock-path
-  slew, routing and mutants, with the figures above. Flat timing
+- The routed top of commit `f8f8014` fails sign-off on size, setup, hold,
+  slew, clock-path slew, routing and mutants, with the figures above. The
+  current RTL passes the size check. Flat timing
   (-75.4 ps setup at SS, -17.9 ps hold at FF, -119.4 ps shift hold at SS)
   and the top's clock-path slew (16 of 35,225 pins over 60 ps at SS, the
   trunk's first repeater input at 114.8 ps) fail for the same causes.
-- Idle standard-cell power is 17.1% of the full load's, against 15% (31.5
-  against 184.1 mW at TT). The clock network draws 29.2 mW of it: 15.5
-  mW in the top's clock buffers, about half of which are delay buffers
-  ahead of the clock gates that run at idle, and 10.5 mW in the tiles'
-  trees. The share was 13.3% on the layout before the clock-tree stage's
-  slew splits and the scheduling repairs, and what raised it was not
-  measured.
-- The next layout needs, from the record in `runs/top_route.rst`: the
-  fill buffers' clock-gate enables inside 280 ps (a later clock at those
-  gates, or gates at the ports), a global-route stage that reads its
-  constraints after its estimates and repairs setup with a margin for the
-  60 to 65 ps that the west region's wires grow by once extracted, and
-  hold repair from `scan_en` in the shift mode. Each is a new global and
-  detailed route, about seven hours with the machine to itself.
+- Idle standard-cell power was 17.1% of the full load's on the routed top
+  of commit `f8f8014`, against 15%. Delay buffers ahead of clock gates drew
+  8.8 of its 31.5 mW at idle (2.4 mW ahead of the hit path's gates, which
+  the scheduling repairs added) and the clock-tree stage's slew splits 3.3
+  mW. With the new queue and the leaf balance's delay below gates whose
+  enables have slack, the estimate on the new clock-tree database is 14.4%.
+  It is open until the new layout is routed and measured.
+- The new layout (commit `3de844d`) stands at its global route. It takes
+  the changes that the last routed top asked for: input buffers at their
+  pins (the fill buffers' gate enables now +23.9 ps on the global route,
+  -63.9 ps before), constraints read after the estimates, `scan_en`'s hold
+  repaired (+28.5 ps into the register port, -185.7 ps before repair), and
+  repair margins of 40 ps setup and 15 ps hold. Its detailed route, ECO,
+  final stage and sign-off run are about seven hours with the machine to
+  itself, and have not been run.
 - The sustained rate is below 850 items a kilocycle on three of the five
   rate scenes (838, 837 and 814 at triangle shares of 19.4%, 21.0% and
   22.8%). The SRAM work of each ray takes 13 to 15% of the dispatcher's
@@ -220,7 +247,8 @@ The pending list is `signoff/pending`. In short:
   levels were built by `make` from an empty build folder, in stages
   across several commits, as above.
 - Both levels are well above their cell estimates. The top synthesizes to
-  57,419 cells in the flow (57,399 as the command counts them).
+  49,594 cells in the flow (49,574 as the command counts them, 45,847
+  without buffers and ties).
 
 ## Layout of the repository
 
