@@ -24,8 +24,8 @@ ps, hold -25.0 ps, 26 slew pins and no overflow on the global route's
 parasitics (`runs/top_route.rst`, "Size and idle power of the repaired
 scheduling"). Its synthesized netlist passes the command's size check
 (45,847 logic cells against 48,000, `signoff run --only size`), and its
-power shares, estimated on the clock-tree database, are 14.4% idle and
-35.3% partial. The sign-off figures below are of the layout before it.
+power shares, estimated on the clock-tree and global-route databases, are
+14.4% idle and 35.3% and 35.2% partial. The sign-off figures below are of the layout before it.
 
 The top of the scheduling repairs (commit `fc43553`, before the changes of
 commit `757f682`) is routed. `make top-gds` built it from an empty build folder: placement and
@@ -132,7 +132,7 @@ not run, and documents.
 | Gated flops, tile / top | at least 90% | 99.0% / 96.0% (routed) | `make check-cell-mix`, commit `f8f8014` | met |
 | Static IR drop, tile / top / sum | 1.0% / 2.0% / 3% | 0.19% / 1.85% / 2.04% | tile sign-off run; top sign-off run at commit `f8f8014`; `make ir-sum` on both runs' reports | met |
 | Power at TT, full load, tile / whole unit | no limit set | 10.67 mW / 226.2 mW (each tile counted at its own run's figure) | tile sign-off run, top sign-off run at commit `f8f8014` | recorded |
-| Idle and partial-load power | at most 15% and 40% of full load | 17.1% and 37.3% of 184.1 mW of standard-cell power at TT (202.4 mW with the SRAMs) on the routed netlists of commit `f8f8014`; estimated at 14.4% and 35.3% of 174.3 mW on the clock-tree database of commit `3de844d` | `make power-shares`; its script on `runs/probes/estimate_netlist.tcl`'s netlist | idle open until routed, partial met |
+| Idle and partial-load power | at most 15% and 40% of full load | 17.1% and 37.3% of 184.1 mW of standard-cell power at TT (202.4 mW with the SRAMs) on the routed netlists of commit `f8f8014`; estimated at 14.4% and 35.3% of 174.3 mW on the clock-tree database of commit `3de844d`, 14.4% and 35.2% on its global-route database | `make power-shares`; its script on `runs/probes/estimate_netlist.tcl`'s netlist | idle open until routed, partial met |
 | Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists | `make scan-shift`, commit `f8f8014` | met |
 | Cells, tile / top | about 28,000 / 16,000 | 44,581 / 104,539 routed (fill, taps and decaps aside, commit `f8f8014`); the top's synthesized netlist 45,847 logic cells against the command's bar of 48,000 at commit `757f682` | sign-off `size`, `make check-cell-mix` | over the estimate, top passes `size` |
 
@@ -237,9 +237,14 @@ The pending list is `signoff/pending`. In short:
 - The tile's timing views are written from its functional constraints,
   where `scan_en` is held at 0, so the top's shift mode has no arc at a
   tile's `scan_en` pin. Only flat timing covers that path.
-- The tile's views stage (`flow/scripts/views.tcl`) also reads the
-  constraints before the parasitics. Whether the order changes the views
-  was not tried, since new views rebuild the top from placement.
+- The tile's views stage (`flow/scripts/views.tcl`) reads the constraints
+  before the parasitics. Written the other way round (outside make at commit
+  `865e122`, from the same final database), 3,906 of the views' numbers move, every
+  clock-to-output arc later by up to 28.8 ps at SS and 13.6 ps at FF, and
+  the clock-tree paths stay the same. The command's notes say that a load
+  set after the parasitics are read is timed wrongly, and the constraints
+  set the outputs' load, so the stage keeps its order. This was not
+  checked against flat timing.
 - Nothing checks the top's outline or aspect ratio. `make top-check` runs
   the floorplan check on the top, but neither CI nor `make signoff` runs
   it.
