@@ -25,11 +25,12 @@ parasitics (`runs/top_route.rst`, "Size and idle power of the repaired
 scheduling"). Its synthesized netlist passes the command's size check
 (45,847 logic cells against 48,000, `signoff run --only size`), and its
 power shares, estimated on the clock-tree and global-route databases, are
-14.4% idle and 35.3% and 35.2% partial. The sign-off figures below are of the layout before it.
+14.4% idle and 35.3% and 35.2% partial. The sign-off figures below are of
+the layout before it.
 
-The top of the scheduling repairs (commit `fc43553`, before the changes of
-commit `757f682`) is routed. `make top-gds` built it from an empty build folder: placement and
-clock tree at commit `6df8605`, the global route with net repair at
+The top of the scheduling repairs (commit `fc43553`, before the changes
+of commit `757f682`) is routed. `make top-gds` built it from an empty
+build folder: placement and clock tree at commit `6df8605`, the global route with net repair at
 commit `86ae311` (-29.8 ps setup, -1.2 ps hold, 78 slew pins, no
 overflow), and the detailed route in 64 passes and 17,971 s, which left
 two slivers at the first tile column's west edge. The ECO stage (threshold-
