@@ -107,11 +107,9 @@ loops of `make flat-timing` and `make clock-slew` do, on the same
 databases, without make's rebuild of their prerequisites (reports in
 `build/checks/`). Earlier layouts' figures are in `runs/top_route.rst` and
 `runs/runs.rst`. CI passed in a fresh clone with an empty HOME at commit
-`9064fd3` (5 passed, 0 failed, the triangle latency and the rate sweep
-open; log `build/logs/ci_s16.log`). Of the commits after it, commit
-`757f682` changes the top's RTL, which CI's bench and early top run
-cover; the others change back-end stages after placement, which CI does
-not run, and documents.
+`b617ca1` (5 passed, 0 failed, the triangle latency and the rate sweep
+open; log `build/logs/ci_s19.log`). The commits after it change the
+README only.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
