@@ -132,3 +132,11 @@ survivors were not tried for differences that no output uses at this size.
 The whole sign-off run at commit ``f8f8014`` (log
 ``build/logs/signoff_top_s18.log``) gives the same: 25 of 30 caught, 0
 others proved equivalent, control 16 of 20.
+
+It was tried again at commit ``c2093e4``, the RTL of commit ``757f682``
+(``signoff run signoff/rtu_top.toml --only mutants -j 2``, log
+``build/logs/mutants_s20.log``, 1,155 s beside the tile's placement and
+route): 25 of 30 caught, 0 others proved equivalent, the same five
+survivors as in the table above (``fma`` sum bit 44, the south fetch
+port's reset term, the AXI write echo, the tile's triangle load enable,
+``ray1`` address bit 1), and control 16 of 20.

@@ -167,3 +167,18 @@ with the figures of the runs before: setup +1.8 ps at SS, hold +11.0 ps
 at FF, 10.54 mW at TT, 41,206 synthesized cells, 230,710 um of wire, and
 its record check matched all 19 figures in ``runs/signoff.csv``. The
 build is repeatable from committed files.
+
+At commit ``c2093e4`` the tile was built again by ``make tile-views
+tile-gds`` into an empty build folder on a new machine, beside the top's
+synthesis and a mutant run: synthesis 43 s, floorplan 13 s, grid 29 s,
+placement 237 s, scan 14 s, clock tree 156 s, route 4,779 s (12 threads,
+the same violation counts after each pass as above), ECO 66 s, final
+74 s, and the three views 27 to 30 s each. The command's whole run on it
+(``signoff run signoff/rtu_tile.toml -j 4``, log
+``build/logs/signoff_tile_s20.log``, 1,992 s beside the top's placement
+and clock tree) ended::
+
+  SIGNOFF PASS rtu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+with setup +1.8 ps at SS, hold +11.0 ps, 10.67 mW at TT, and its record
+check matched all 19 figures in ``runs/signoff.csv``.
