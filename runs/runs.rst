@@ -110,4 +110,6 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 97   top, queue as shifts      synthesis    \-         \-         \-     \-        \-      45,847 cells   top_route.rst
 98   top, gate delay below     clock tree   +0.8       0          +7.4   \-        \-      14.4% idle     top_route.rst
 99   top, inputs at pins       global rte   -3.6       -7         -25.0  0         \-      26 slew pins   top_route.rst
+100  tile, rebuilt, new host   sign-off     +1.8(SO)   0          +11.0  0         0       27 passed      tile_backend.rst
+101  top, rebuilt, new host    global rte   -3.6       -7         -25.0  0         \-      26 slew pins   top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

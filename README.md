@@ -15,14 +15,18 @@ The design is **not signed off**.
 
 The tile is built by `make` to GDS and its whole `signoff run --record`
 ends in **SIGNOFF PASS** (26 checks passed, rebuilt from an empty build
-folder, run at commit `f624449`; setup +1.8 ps, hold +11.0 ps, 10.67 mW). Its
-shift constraints time `scan_en` from its input delay.
+folder, run at commit `f624449`; setup +1.8 ps, hold +11.0 ps, 10.67 mW).
+Built again by `make` on a new machine at commit `c2093e4`, its whole run
+passed 27 checks with the same figures and matched its record (log
+`build/logs/signoff_tile_s20.log`). Its shift constraints time `scan_en`
+from its input delay.
 
 The top of the current RTL (commit `757f682`) and flow (commit `3de844d`)
 is built through its global route and not yet detail-routed: setup -3.6
 ps, hold -25.0 ps, 26 slew pins and no overflow on the global route's
 parasitics (`runs/top_route.rst`, "Size and idle power of the repaired
-scheduling"). Its synthesized netlist passes the command's size check
+scheduling"). Built again by `make` on a new machine at commit `c2093e4`,
+it gave the same figures at every stage. Its synthesized netlist passes the command's size check
 (45,847 logic cells against 48,000, `signoff run --only size`), and its
 power shares, estimated on the clock-tree and global-route databases, are
 14.4% idle and 35.3% and 35.2% partial. The sign-off figures below are of
@@ -78,9 +82,8 @@ Since commit `f8f8014` the ECO and final stages read the parasitics
 before the constraints. The port budgets' reference register is chosen at
 the clock's mean arrival when the constraints are read, and chosen before
 the parasitics it stood 37 ps early, so that the ECO stage had read -46.6
-ps where the sign-off command read -83.8 ps. The global-route stage still
-reads its constraints first. Changing it routes the top again, so it is
-left for the next layout with the other changes that the record lists.
+ps where the sign-off command read -83.8 ps. Since commit `2fe17dd` the
+global-route stage does the same.
 
 ![Detailed-route violations after 64 passes (red) over the placed top, drawn by flow/scripts/drc_map.py: two, at the first tile column's west edge](runs/drc_map_top.png)
 
@@ -94,7 +97,8 @@ has not changed since commit `01676ba`. Its clock-path slew and cell mix
 were run again on the same layout at commit `f8f8014`. RTL figures are
 from `signoff run signoff/rtu_top.toml --only
 lock,design,bench,coverage,mutants` at commit `757f682` (log
-`build/logs/top_function_s19.log`), and the rate sweep from `make
+`build/logs/top_function_s19.log`; mutants again at commit `c2093e4`, log
+`build/logs/mutants_s20.log`), and the rate sweep from `make
 rate-sweep` at the same commit, which gives the figures of commit
 `d063392` (`runs/rate.rst`). The top's size is from `signoff run --only
 size` at commit `757f682`, and its power estimate from the clock-tree
@@ -109,7 +113,7 @@ databases, without make's rebuild of their prerequisites (reports in
 `runs/runs.rst`. CI passed in a fresh clone with an empty HOME at commit
 `b617ca1` (5 passed, 0 failed, the triangle latency and the rate sweep
 open; log `build/logs/ci_s19.log`). The commits after it change the
-README only.
+README, the records and the wording of a pending row only.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -118,7 +122,7 @@ README only.
 | Node result latency | at most 28 cycles | 28 | `checks/tile_latency.py` | met |
 | Triangle result latency | at most 60 cycles | 65 | `checks/tile_latency.py`, `runs/tri_latency.rst` | open |
 | Coverage, lines and branches | at least 90% | top 99.9% / 99.6%, tile 100% / 99.8% | `signoff --only coverage` | met |
-| Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent, again at commit `757f682`) / 26 of 30 | `runs/mutants.rst`, `runs/rtl_freeze.rst`, tile sign-off run | top open, tile met |
+| Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent, again at commit `c2093e4`) / 26 of 30 | `runs/mutants.rst`, `runs/rtl_freeze.rst`, tile sign-off run | top open, tile met |
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | mean 1,124 ps for `clk` and 1,157 ps for `axi_clk`, register skew 122 ps | top sign-off run, commit `f8f8014` | recorded |
@@ -220,8 +224,9 @@ The pending list is `signoff/pending`. In short:
   -63.9 ps before), constraints read after the estimates, `scan_en`'s hold
   repaired (+28.5 ps into the register port, -185.7 ps before repair), and
   repair margins of 40 ps setup and 15 ps hold. Its detailed route, ECO,
-  final stage and sign-off run are about seven hours with the machine to
-  itself, and have not been run.
+  final stage and sign-off run have not been finished. The last three
+  detailed routes of this floorplan took three to five hours with the
+  machine to itself, and the sign-off run takes about two more.
 - The sustained rate is below 850 items a kilocycle on three of the five
   rate scenes (838, 837 and 814 at triangle shares of 19.4%, 21.0% and
   22.8%). The SRAM work of each ray takes 13 to 15% of the dispatcher's
