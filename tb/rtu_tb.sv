@@ -1423,13 +1423,27 @@ module rtu_tb;
     wait_for(200000, rays_in, ray_count / 2 < SLOTS ? ray_count / 2 : SLOTS);
     for (int i = 0; i < 2000 && (north_pending == 0 || south_pending == 0); i++)
       @(negedge clk);
+    // Both fetch ports hold a request with ready low when the reset comes, so only the reset can drop them.
+    l0_ready_hold = 1'b1;
+    for (int i = 0; i < 200 && !(fetch0_valid && fetch1_valid); i++)
+      @(negedge clk);
+    check(fetch0_valid && fetch1_valid,
+          $sformatf("no request waited on both fetch ports before the core reset: fetch0_valid %b fetch1_valid %b",
+                    fetch0_valid, fetch1_valid));
     $display("NOTE: core reset at cycle %0d with %0d rays in flight", cycle, in_flight);
 
     l0_stale = 1'b1;
     l0_stale_gap_north = 2;
     l0_stale_gap_south = 40;
     core_reset_request = 1'b1;
-    step(16);
+    // rst_n falls at the next edge, and the edge after it is the first to sample it low. From then on the
+    // specification holds every core port idle.
+    step(2);
+    check(!fetch0_valid && !fetch1_valid && !ray_ready && !fill0_ready && !fill1_ready && !hit_valid,
+          $sformatf("after the first edge that sampled rst_n low: fetch0_valid %b fetch1_valid %b ray_ready %b fill0_ready %b fill1_ready %b hit_valid %b",
+                    fetch0_valid, fetch1_valid, ray_ready, fill0_ready, fill1_ready, hit_valid));
+    step(14);
+    l0_ready_hold = 1'b0;
     l0_stale = 1'b0;
     expect_ready_low = 1'b1;
     push_rays(0, ray_count - 1);

@@ -119,9 +119,10 @@ module rtu_tb_monitor (
     core_low_before = core_low;
     core_low = rst_n ? 0 : core_low + 1;
 
-    // Outputs here were computed one or two edges ago, so they must be idle from the third sample
-    // of a reset through the first sample after it.
-    quiet = armed && (core_low >= 3 || (rst_n && core_low_before >= 3));
+    // A sample here shows the outputs of the edge before it. The reset is synchronous, so the first edge
+    // that samples rst_n low idles every core port: they must be idle from the second sample of a reset
+    // through the first sample after it.
+    quiet = armed && (core_low >= 2 || (rst_n && core_low_before >= 2));
     if (quiet) begin
       checks++;
       if (ray_ready || fetch0_valid || fetch1_valid || fill0_ready || fill1_ready || hit_valid)
