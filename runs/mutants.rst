@@ -140,3 +140,32 @@ route): 25 of 30 caught, 0 others proved equivalent, the same five
 survivors as in the table above (``fma`` sum bit 44, the south fetch
 port's reset term, the AXI write echo, the tile's triangle load enable,
 ``ray1`` address bit 1), and control 16 of 20.
+
+It was tried again at commit ``d8ec88a``, the same RTL with the bench's
+stricter reset check below (``signoff run signoff/rtu_top.toml --only
+lock,design,bench,coverage,mutants -j 8``, log
+``build/logs/top_function_s21.log``, 655 s for the mutants): 25 of 30
+caught, 0 others proved equivalent, the same five survivors, and control
+16 of 20. The fetch port's survivor is ``'!rst_n' stuck at 0`` in the
+valid register's reset, which leaves the pin's term, so it still differs
+only after a reset of one cycle.
+
+Faults placed by hand
+---------------------
+
+Faults that the command's draw did not place, each run on a copy of the
+RTL with the bench of the commit named.
+
+===============================================  ==========================================  ===============================
+Fault                                            What sees it                                Run
+===============================================  ==========================================  ===============================
+``rtu_fetch_port.sv`` line 54, ``||`` made       ``fetchN_valid`` stays high one cycle into  commit ``d8ec88a``: fails
+``&&``: valid cleared only when the pin and the  a core reset. The port monitor checks the   ``reset_core`` on both ports at
+registered reset are both low                    core ports from the first edge that         cycle 150 and ``reset_both`` on
+                                                 samples ``rst_n`` low, and ``reset_core``   fetch0 at cycle 221
+                                                 resets with a request held on each fetch
+                                                 port and checks them after that edge
+``rtu_hit_path.sv`` line 239, ``||`` made        not seen: no run holds a hit record         commit ``d8ec88a``: passes
+``&&``, the same fault in the hit path           waiting on ``hit_ready`` at a core reset    ``reset_core`` and
+                                                                                             ``reset_both``
+===============================================  ==========================================  ===============================

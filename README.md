@@ -96,11 +96,11 @@ tile's inputs of commit `9c6ff90`, run at commit `f624449` (log
 has not changed since commit `01676ba`. Its clock-path slew and cell mix
 were run again on the same layout at commit `f8f8014`. RTL figures are
 from `signoff run signoff/rtu_top.toml --only
-lock,design,bench,coverage,mutants` at commit `757f682` (log
-`build/logs/top_function_s19.log`; mutants again at commit `c2093e4`, log
-`build/logs/mutants_s20.log`), and the rate sweep from `make
-rate-sweep` at the same commit, which gives the figures of commit
-`d063392` (`runs/rate.rst`). The top's size is from `signoff run --only
+lock,design,bench,coverage,mutants -j 8` at commit `d8ec88a`, whose RTL
+is that of commit `757f682` and whose bench checks the core ports from
+the first edge of a core reset (log `build/logs/top_function_s21.log`),
+and the rate sweep from `make rate-sweep` at commit `757f682`, which
+gives the figures of commit `d063392` (`runs/rate.rst`). The top's size is from `signoff run --only
 size` at commit `757f682`, and its power estimate from the clock-tree
 database of commit `3de844d`. Its other figures are from its routed
 layout of commit `f8f8014` (above): the command's whole run on it with
@@ -111,9 +111,10 @@ loops of `make flat-timing` and `make clock-slew` do, on the same
 databases, without make's rebuild of their prerequisites (reports in
 `build/checks/`). Earlier layouts' figures are in `runs/top_route.rst` and
 `runs/runs.rst`. CI passed in a fresh clone with an empty HOME at commit
-`b617ca1` (5 passed, 0 failed, the triangle latency and the rate sweep
-open; log `build/logs/ci_s19.log`). The commits after it change the
-README, the records and the wording of a pending row only.
+`d8ec88a` (5 passed, 0 failed, the triangle latency and the rate sweep
+open, the same rate-scene figures; log `build/logs/ci_s21.log`). The
+commit after it changes the README, the records and the date of a pending
+row only.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -122,7 +123,7 @@ README, the records and the wording of a pending row only.
 | Node result latency | at most 28 cycles | 28 | `checks/tile_latency.py` | met |
 | Triangle result latency | at most 60 cycles | 65 | `checks/tile_latency.py`, `runs/tri_latency.rst` | open |
 | Coverage, lines and branches | at least 90% | top 99.9% / 99.6%, tile 100% / 99.8% | `signoff --only coverage` | met |
-| Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent, again at commit `c2093e4`) / 26 of 30 | `runs/mutants.rst`, `runs/rtl_freeze.rst`, tile sign-off run | top open, tile met |
+| Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent, again at commit `d8ec88a`) / 26 of 30 | `runs/mutants.rst`, `runs/rtl_freeze.rst`, tile sign-off run | top open, tile met |
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | mean 1,124 ps for `clk` and 1,157 ps for `axi_clk`, register skew 122 ps | top sign-off run, commit `f8f8014` | recorded |
@@ -235,7 +236,14 @@ The pending list is `signoff/pending`. In short:
   workload's own run gives 856.
 - Mutants: the top catches 25 of 30, and the five left are equivalent at
   the ports (`runs/mutants.rst`). The command's check gives the same at
-  commit `f8f8014`, as at every run since commit `bc1c9dc`.
+  commit `d8ec88a`, as at every run since commit `bc1c9dc`.
+- The bench checks every core port from the first edge that samples
+  `rst_n` low, but only the fetch ports are made to hold a request at a
+  core reset. No run holds a hit record waiting on `hit_ready` then, so a
+  `hit_valid` that cleared one cycle late would pass: the hit path with
+  its valid reset taken only when the pin and the registered reset are
+  both low (`rtl/rtu_hit_path.sv` line 239, `||` made `&&`) passed
+  `reset_core` and `reset_both` in a local run at commit `d8ec88a`.
 - The triangle latency is 65 cycles against 60. Three schedules on the one
   multiply-add were tried and none reaches 60 (`runs/tri_latency.rst`).
 - The tile's timing views are written from its functional constraints,
