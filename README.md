@@ -100,7 +100,8 @@ lock,design,bench,coverage,mutants -j 8` at commit `d8ec88a`, whose RTL
 is that of commit `757f682` and whose bench checks the core ports from
 the first edge of a core reset (log `build/logs/top_function_s21.log`),
 and the rate sweep from `make rate-sweep` at commit `757f682`, which
-gives the figures of commit `d063392` (`runs/rate.rst`). The top's size is from `signoff run --only
+gives the figures of commit `d063392` (`runs/rate.rst`). The top's size
+is from `signoff run --only
 size` at commit `757f682`, and its power estimate from the clock-tree
 database of commit `3de844d`. Its other figures are from its routed
 layout of commit `f8f8014` (above): the command's whole run on it with
