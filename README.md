@@ -114,7 +114,7 @@ databases, without make's rebuild of their prerequisites (reports in
 `runs/runs.rst`. CI passed in a fresh clone with an empty HOME at commit
 `d8ec88a` (5 passed, 0 failed, the triangle latency and the rate sweep
 open, the same rate-scene figures; log `build/logs/ci_s21.log`). The
-commit after it changes the README, the records and the date of a pending
+commits after it change the README, the records and the date of a pending
 row only.
 
 | Target | Limit | Measured | Run | State |
