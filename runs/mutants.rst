@@ -158,6 +158,13 @@ lock,design,bench,coverage,mutants -j 8``, log
 tile's route): 25 of 30 caught, 0 others proved equivalent, the same five
 survivors, and control 16 of 20.
 
+It was tried once more at commit ``9517efb`` (the same RTL), since the
+command's closing help asks that each ``tool:`` row be tried again
+(``signoff run signoff/rtu_top.toml --only mutants -j 4 --out
+build/signoff_mut_s23``, log ``build/logs/top_mutants_s23.log``, 854 s
+beside the top's global-route stage): 25 of 30 caught, 0 others proved
+equivalent, the same five survivors, and control 16 of 20.
+
 Faults placed by hand
 ---------------------
 
