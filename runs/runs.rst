@@ -115,4 +115,5 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 102  bench, reset from pin     RTL          \-         \-         \-     \-        \-      25 of 30 mut.  mutants.rst
 103  top, restart trail clear  RTL          \-         \-         \-     \-        \-      25 of 30 mut.  rtl_freeze.rst
 104  top, restart trail clear  clock tree   -144.0     -207       +7.5   \-        \-      estimated      top_route.rst
+105  top, restart trail clear  synthesis    \-         \-         \-     \-        \-      45,608 cells   top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

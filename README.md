@@ -22,22 +22,23 @@ passed 27 checks with the same figures and matched its record (log
 from its input delay.
 
 The top of the current RTL (commit `ed99ba3`, which clears the restart
-trail below a finished node) and flow (commit `3de844d`) is being rebuilt
-from an empty build folder. It has been placed and its clock tree built:
-setup -144.0 ps and hold +7.5 ps at the end of the clock-tree stage, the
-worst path from the input `hit_ready` to `depart_valid`, whose cause has
-not been read (`runs/top_route.rst`, "The restart trail change, laid
-out"). Its global route, detailed route, ECO, final stage, GDS and
-sign-off run do not exist yet. The top of the RTL before it (commit
-`757f682`, the same flow) reached its global route at setup -3.6 ps, hold
--25.0 ps, 26 slew pins and no overflow, and was not detail-routed. Its
-synthesized netlist passed the command's size check (45,847 logic cells
-against 48,000, `signoff run --only size`); the current RTL synthesizes to
-49,382 cells in the flow, against 49,594, and its size check has not been
-run. The power shares estimated on that build's clock-tree and
-global-route databases were 14.4% idle and 35.3% and 35.2% partial. The
-sign-off figures below are of the last routed layout, of commit
-`f8f8014`.
+trail below a finished node) is being rebuilt from an empty build folder
+with the flow of commit `dc70178`. Placed and with its clock tree built
+(flow of commit `3de844d`), it read setup -144.0 ps and hold +7.5 ps on
+the placement estimate, the worst path 820 um long from the input
+`hit_ready` on the east edge to `depart_valid` in the west region. The hit
+port's 146 registers were clocked 90 to 97 ps after the mean arrival,
+against the command's 62.5 ps for port registers; the global-route stage
+now takes out the delay buffers ahead of their gates (commit `dc70178`,
+`runs/top_route.rst`, "Hit port registers clocked late"). Its global
+route ended with no overflow, and its repair on the route had reached
+-45.1 ps setup when this was written. Its detailed route, ECO, final
+stage, GDS and sign-off run do not exist yet. The current RTL passes the
+command's size check (45,608 logic cells against 48,000, `signoff run
+--only size` at commit `dc70178`, log `build/logs/top_size_s23.log`). The
+power shares estimated on the clock-tree and global-route databases of
+commit `3de844d` were 14.4% idle and 35.3% and 35.2% partial. The sign-off
+figures below are of the last routed layout, of commit `f8f8014`.
 
 The top of the scheduling repairs (commit `fc43553`, before the changes
 of commit `757f682`) is routed. `make top-gds` built it from an empty
@@ -55,7 +56,7 @@ bench on RTL and gate level, and coverage pass. It fails on:
 
 - size: 52,556 synthesized cells (buffers and ties aside) against the
   command's bar of 48,000, which is 1.5 times the 32,000 planned. The
-  current RTL passes it with 45,847.
+  current RTL passes it with 45,608.
 - setup: -83.8 ps at SS, 45 endpoints. 38 are the fill buffers' clock
   gates, whose enables come from `fill0_valid` and `fill1_valid` with a
   680 ps port budget while the gates' clock runs 196 ps ahead of the mean
@@ -110,7 +111,7 @@ run carries the restart trail tree (log
 `checks/rate_sweep.py` at commit `755b19c`, which gives the figures of
 commit `d063392` (`runs/rate.rst`). The top's size
 is from `signoff run --only
-size` at commit `757f682`, and its power estimate from the clock-tree
+size` at commit `dc70178` (the RTL of commit `ed99ba3`), and its power estimate from the clock-tree
 database of commit `3de844d`. Its other figures are from its routed
 layout of commit `f8f8014` (above): the command's whole run on it with
 `--record` (log `build/logs/signoff_top_s18.log`, `runs/signoff.csv`),
@@ -131,7 +132,7 @@ figures; log `build/logs/ci_s22.log`).
 | Node result latency | at most 28 cycles | 28 | `checks/tile_latency.py` | met |
 | Triangle result latency | at most 60 cycles | 65 | `checks/tile_latency.py`, `runs/tri_latency.rst` | open |
 | Coverage, lines and branches | at least 90% | top 99.9% / 99.6%, tile 100% / 99.8% | `signoff --only coverage` | met |
-| Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent, again at commit `7873dc8`) / 26 of 30 | `runs/mutants.rst`, `runs/rtl_freeze.rst`, tile sign-off run | top open, tile met |
+| Mutants caught, top / tile | 26 of 30 | 25 of 30 (five equivalent, again at commit `9517efb`) / 26 of 30 | `runs/mutants.rst`, `runs/rtl_freeze.rst`, tile sign-off run | top open, tile met |
 | Gate-level bench from random starts | passes | tile passes | tile sign-off run | met (tile) |
 | Tile setup at SS, hold at SS and FF, both modes | no negative slack | +1.8 ps setup, +11.0 ps hold | tile sign-off run | met |
 | Top clock: register arrivals at SS | balanced with the tiles' pins (no figure set) | mean 1,124 ps for `clk` and 1,157 ps for `axi_clk`, register skew 122 ps | top sign-off run, commit `f8f8014` | recorded |
@@ -146,7 +147,7 @@ figures; log `build/logs/ci_s22.log`).
 | Power at TT, full load, tile / whole unit | no limit set | 10.67 mW / 226.2 mW (each tile counted at its own run's figure) | tile sign-off run, top sign-off run at commit `f8f8014` | recorded |
 | Idle and partial-load power | at most 15% and 40% of full load | 17.1% and 37.3% of 184.1 mW of standard-cell power at TT (202.4 mW with the SRAMs) on the routed netlists of commit `f8f8014`; estimated at 14.4% and 35.3% of 174.3 mW on the clock-tree database of commit `3de844d`, 14.4% and 35.2% on its global-route database | `make power-shares`; its script on `runs/probes/estimate_netlist.tcl`'s netlist | idle open until routed, partial met |
 | Scan shift through every chain | passes | tile 1 chain, top 16 chains on the routed netlists | `make scan-shift`, commit `f8f8014` | met |
-| Cells, tile / top | about 28,000 / 16,000 | 44,581 / 104,539 routed (fill, taps and decaps aside, commit `f8f8014`); the top's synthesized netlist 45,847 logic cells against the command's bar of 48,000 at commit `757f682` | sign-off `size`, `make check-cell-mix` | over the estimate, top passes `size` |
+| Cells, tile / top | about 28,000 / 16,000 | 44,581 / 104,539 routed (fill, taps and decaps aside, commit `f8f8014`); the top's synthesized netlist 45,608 logic cells against the command's bar of 48,000 at commit `dc70178` | sign-off `size`, `make check-cell-mix` | over the estimate, top passes `size` |
 
 `TILES` is 12, the smallest accepted count, since the whole unit is already
 about 640,000 routed cells (twelve tiles of 44,581 and 104,539 at the top)
@@ -285,8 +286,8 @@ The pending list is `signoff/pending`. In short:
   levels were built by `make` from an empty build folder, in stages
   across several commits, as above.
 - Both levels are well above their cell estimates. The top synthesizes to
-  49,594 cells in the flow (49,574 as the command counts them, 45,847
-  without buffers and ties).
+  49,382 cells in the flow at the RTL of commit `ed99ba3` (49,362 as the
+  command counts them, 45,608 without buffers and ties).
 
 ## Layout of the repository
 
