@@ -116,4 +116,5 @@ No.  Run                       Stage        WNS (ps)   TNS (ps)   Hold   Overflo
 103  top, restart trail clear  RTL          \-         \-         \-     \-        \-      25 of 30 mut.  rtl_freeze.rst
 104  top, restart trail clear  clock tree   -144.0     -207       +7.5   \-        \-      estimated      top_route.rst
 105  top, restart trail clear  synthesis    \-         \-         \-     \-        \-      45,608 cells   top_route.rst
+106  top, hit port trim        global rte   -45.1      -217       -36.7  0         \-      73 slew pins   top_route.rst
 ===  ========================  ===========  =========  =========  =====  ========  ======  =============  ===========================

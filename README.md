@@ -30,10 +30,13 @@ the placement estimate, the worst path 820 um long from the input
 port's 146 registers were clocked 90 to 97 ps after the mean arrival,
 against the command's 62.5 ps for port registers; the global-route stage
 now takes out the delay buffers ahead of their gates (commit `dc70178`,
-`runs/top_route.rst`, "Hit port registers clocked late"). Its global
-route ended with no overflow, and its repair on the route had reached
--45.1 ps setup when this was written. Its detailed route, ECO, final
-stage, GDS and sign-off run do not exist yet. The current RTL passes the
+`runs/top_route.rst`, "Hit port registers clocked late"). Its global-route
+stage ended at setup -45.1 ps (`depart_valid`), hold -36.7 ps, 73 slew
+and capacitance pins and no overflow, against -3.6 ps, -25.0 ps and 26
+pins for the build of commit `3de844d`; every port register on `clk` is
+then within -30 and +50 ps of the mean on the placement estimate. Its
+detailed route was started; its ECO, final stage, GDS and sign-off run do
+not exist yet. The current RTL passes the
 command's size check (45,608 logic cells against 48,000, `signoff run
 --only size` at commit `dc70178`, log `build/logs/top_size_s23.log`). The
 power shares estimated on the clock-tree and global-route databases of
