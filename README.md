@@ -35,8 +35,10 @@ stage ended at setup -45.1 ps (`depart_valid`), hold -36.7 ps, 73 slew
 and capacitance pins and no overflow, against -3.6 ps, -25.0 ps and 26
 pins for the build of commit `3de844d`; every port register on `clk` is
 then within -30 and +50 ps of the mean on the placement estimate. Its
-detailed route was started; its ECO, final stage, GDS and sign-off run do
-not exist yet. The current RTL passes the
+detailed route was started on that database, and its first pass ran about
+twice as long as the last build's. It has no finished detailed route, ECO,
+final stage, GDS or sign-off run, and the next route starts again from
+the global route's database. The current RTL passes the
 command's size check (45,608 logic cells against 48,000, `signoff run
 --only size` at commit `dc70178`, log `build/logs/top_size_s23.log`). The
 power shares estimated on the clock-tree and global-route databases of
